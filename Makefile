@@ -1,0 +1,6 @@
+# Sabah-LSU build
+
+.PHONY: all test
+all: test
+
+include mk/*.mk
