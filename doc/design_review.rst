@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan of Sabah-LSU was reviewed against its requirements before design
+work began, by working concrete cases through it. Every fault in the table was
+shown with a failing case, and the plan was changed for each. The last column
+names the test or run that shows the fix. Rows R15 to R20 come from a second
+reading of the plan and were settled in the specification before the RTL of
+the units concerned was written.
+
+Severity is serious where the case loses or corrupts data, hangs the unit or
+misses a fixed requirement, and moderate where it costs margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A missing load is followed by hits at one a cycle. Stage 3 writes win
+       the single lane map port every cycle, so no entry is read until the
+       FIFO is full, and the unit then runs at half rate for good.
+     - serious
+     - A prefetch buffer for the next entries, refill reads win over stage 3
+       writes, and stage 3 writes straight to the buffer when the FIFO is
+       empty (see R20 for its depth).
+     - bench run ``test=backlog``: one miss ahead of a long hit stream, rate
+       back to full after the backlog drains
+   * - R2
+     - A staging entry booked at the read launch is held five cycles, so four
+       entries carry only 0.8 half-warps a cycle.
+     - serious
+     - The entry is booked when the line reaches the read register, and the
+       read register holds while no entry is free. Added stages go ahead of
+       the booking.
+     - bench ``test=workload`` (``FIGURE lanes_per_cycle``) and
+       ``test=latency`` (``FIGURE hit_latency_cycles``)
+   * - R3
+     - A store to line X is followed at once by a load of X. The load's
+       stage 2 precompare still sees X in the window, and the load returns the
+       line as it was before the store.
+     - serious
+     - Stage 3 cancels any precomputed match on an entry replaced or
+       invalidated in the previous cycle, and compares with the line
+       allocated in the previous cycle.
+     - bench ``test=hazards``; the pipeline model
+   * - R4
+     - A byte store waits behind ``l1_req_ready`` low while a word store to
+       another line passes. The first line is assembled with the second
+       store's words and byte enables.
+     - serious
+     - Each staging entry keeps its store's per-lane word, byte enables and
+       bucket until the last L1 write of the store is accepted.
+     - bench ``test=hazards``: two stores of different sizes with
+       ``l1_req_ready`` held low
+   * - R5
+     - Eight 16-line gathers hold all 128 slots. Each later bound is slot 0,
+       so retiring frees nothing and the ninth gather waits forever.
+     - serious
+     - A half-warp's bound is the oldest of its own new slots and of the
+       window's slots at its allocation. With none live, the tail moves to
+       the oldest window slot.
+     - the pipeline model; bench ``test=gathers`` with a long L1 latency
+   * - R6
+     - A load with every lane masked, or of size 3, forms no bucket, so
+       in-order writeback hangs or shifts every later beat.
+     - serious
+     - Every half-warp passes the return sequencer in order, and one with no
+       line goes to writeback with its mask, faults and zero data.
+     - bench ``test=random`` and ``test=hazards``
+   * - R7
+     - A read for line A is outstanding at slot 0 during a core reset. Slot 0
+       is then given to line B, and the late response for A is taken as B's
+       fill.
+     - serious
+     - The L1 shares ``rst_n`` and drops the unit's outstanding messages
+       while it is low. A response for a slot not waiting for a fill is
+       dropped and counted.
+     - bench ``test=resets`` and the stray response case of
+       ``test=registers``
+   * - R8
+     - The slave leaves a synchronized bus reset two cycles after the
+       masters, so the first write is lost. ``iss_ready`` is still high at
+       the edge that resets the logic, so a half-warp is accepted and lost.
+     - serious
+     - ``ahb_hresetn`` is used on ``hclk`` without a synchronizer. The port
+       handshakes are cleared one stage ahead of the internal core reset.
+     - bench ``test=resets``
+   * - R9
+     - The store line assembly, a second 512-bit crossbar of about 6,600
+       cells, had no cells or floor space.
+     - serious
+     - Budgeted, and given the south-east strip beside the L1 data pins.
+     - first synthesis cell count by unit; placement density map
+   * - R10
+     - The west-to-east stack was wider than the core, and the SRAM channel
+       had no room for hold buffers. An exclusive fence cannot hold its own
+       clock and repair buffers.
+     - serious
+     - Sort and allocator moved to a north band, a 24 um channel with 2 um
+       halos, and a fence type that admits clock and repair buffers.
+     - first placement and global route with congestion map and picture
+   * - R11
+     - The intake holds two entries (2,188 flops, not 1,100), and hold
+       buffers and scan add about 10,000 cells by routing.
+     - moderate
+     - Counts corrected. Ready inputs drive their enables directly unless
+       placement calls for a skid.
+     - first synthesis counts and the first full run's time and memory
+   * - R12
+     - An own trunk with many gates gave 84 ps of skew, and the insertion
+       delay reached 337 to 370 ps with the gate stage and derate.
+     - moderate
+     - About 30 gates at trunk taps with balanced branches, clock wire RC set
+       to the trunk layers, and a flow target of 300 ps and 60 ps.
+     - insertion and skew script on the first clock tree run
+   * - R13
+     - After a four-line allocation, a follower compared with all four
+       changed entries in the loop, 16 to 20 gate levels.
+     - moderate
+     - A half-warp with k new lines holds stage 3 for k cycles, so the loop
+       compares only the previous cycle's line.
+     - placed timing at SS with the loop's worst path in the run record
+   * - R14
+     - Stores that booked entries early hold all four while the lane map
+       FIFO is full, and no load can return.
+     - moderate
+     - Stores hold at most three entries.
+     - the pipeline model; bench ``test=hazards``: four stores behind a load
+       backlog
+   * - R15
+     - A load waits in stage 3 in the cycle after a store invalidated its
+       line. The cancel applies only in that cycle, so after the wait the
+       precomputed match stands again and the load returns data older than
+       the store. A match on the previous cycle's allocation is lost the same
+       way.
+     - serious
+     - While stage 3 waits, its match register keeps the corrected matches,
+       after the cancel and the previous-cycle comparison, with their slots.
+     - the pipeline model; bench ``test=hazards``: store then load of one
+       window line while the lane map is backlogged
+   * - R16
+     - Hits stream, ``wb_ready`` falls, and the read register holds. The next
+       read's data is at the macro output when a fill takes its bank, and is
+       lost.
+     - serious
+     - Line-wide skid registers after the macro outputs for every read in
+       flight, and no new pick while the read register holds.
+     - bench ``test=backlog``: hits with ``wb_ready`` low and fills arriving
+   * - R17
+     - The window never expires. A shader polling a flag that another agent
+       writes reads the old line forever, and a new kernel reads stale input.
+     - serious
+     - A window flush opcode, executed in issue order, and clearing
+       ``CTRL.reuse`` empties the window.
+     - bench ``test=hazards``: poll, outside write, flush, poll
+   * - R18
+     - A core reset alone clears the core's configuration copy and its
+       handshake toggle. With an even number of earlier transfers the toggles
+       agree, the core never takes the fabric's word, and issue stays
+       disabled or runs on reset values.
+     - serious
+     - After every core reset the core requests the configuration and keeps
+       ``iss_ready`` low until it arrives. Both handshakes return to a known
+       phase on a reset of either side.
+     - bench ``test=resets``: CTRL.reuse cleared, core reset alone, reuse
+       still off afterwards
+   * - R19
+     - ``rst_n`` asserted shortly before a ``clk`` edge clears the
+       synchronizer at once, and its output reaches the synchronous resets
+       inside the setup window, so some flops clear and some do not.
+     - serious
+     - ``rst_n`` passes through the two-flop synchronizer on both edges, and
+       the port flops clear from the synchronizer one stage ahead of the
+       internal reset.
+     - crossings check (reset synchronizer) and setup timing of the reset
+       tree; bench ``test=resets``
+   * - R20
+     - With one prefetch register a refill takes three cycles (address flop,
+       macro read, register), so a backlog drains at one entry in three, the
+       bypass never resumes, and hits stay at a third of the rate.
+     - serious
+     - A three-entry prefetch buffer with a read started every cycle while a
+       place is free, counting reads in flight. The bypass only with the FIFO
+       empty and no read in flight.
+     - bench ``test=backlog``: ten-cycle ``wb_ready`` stall, then full rate
