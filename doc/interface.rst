@@ -299,16 +299,21 @@ Resets
 The core and the fabric are reset separately. Both clocks must run during
 reset.
 
-``rst_n`` is sampled by a two-flop synchronizer on ``clk``, both when it falls
-and when it rises, so the core reset starts and ends on ``clk`` edges two
-cycles after ``rst_n`` changes. Hold ``rst_n`` low for at least four ``clk``
-cycles. ``iss_ready``, ``wb_valid``, ``l1_req_valid`` and ``l1_rsp_ready`` are
-low from the second rising edge of ``clk`` after ``rst_n`` falls until the core
-reset ends, and no port accepts or offers a transfer in that time. A core
-reset alone drops every half-warp in flight, frees every slot and staging
-entry, empties the reuse window and clears the event counters. Beats and
-requests offered in the two cycles before the core reset takes effect are
-those of the next half-warps in order, and may or may not complete.
+``rst_n`` is sampled at every rising edge of ``clk`` by a two-flop
+synchronizer, both when it falls and when it rises. Number the edges so that
+edge k is the first at which ``rst_n`` is sampled low. The core reset is then
+asserted from edge k+2, and the flops behind the ports are cleared at that
+same edge, so ``iss_ready``, ``wb_valid``, ``l1_req_valid`` and
+``l1_rsp_ready`` are low in every cycle after edge k+2. The rest of the core
+clears at edge k+3. If edge m is the first at which ``rst_n`` is sampled high
+again, the core reset ends at edge m+2, and from then the ports follow the
+logic again. ``l1_rsp_ready`` is high from edge m+2. Hold ``rst_n`` low for at
+least four ``clk`` cycles. Transfers at edges up to k+2 belong to the next
+half-warps in order, and every half-warp still in flight after that is
+dropped.
+
+A core reset alone drops every half-warp in flight, frees every slot and
+staging entry, empties the reuse window and clears the event counters.
 
 After a core reset the core asks the fabric side for its configuration and
 keeps ``iss_ready`` low until it arrives. If the fabric side is also in reset,
