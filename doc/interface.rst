@@ -247,7 +247,7 @@ the reuse window (below). A load sees every earlier store of this unit and no
 later one. Lanes of one half-warp that touch the same line or the same byte
 are served from one line access.
 
-The reuse window holds the last four lines that loads fetched from the L1. A
+The reuse window holds up to four of the lines that loads last fetched from the L1. A
 load whose line is in the window takes the buffered copy and sends no L1
 read, even where another agent has written the line since. To see another
 agent's writes, empty the window first with a window flush, or clear
@@ -270,6 +270,9 @@ The window is kept in issue order, so you can predict every read:
 * each line that a load reads from the L1 enters the window in request order,
   replacing the oldest entry once four are held;
 * a store removes every window entry for a line that it writes;
+* a line leaves the window once ``127 - 2 x LANES`` later reads have been
+  requested after its own (111 at 8 lanes), counting every read of a load
+  since the last core reset;
 * a window flush, and clearing ``CTRL.reuse``, empty the window.
 
 While ``CTRL.reuse`` is 0 every line of a load is read from the L1. Change
