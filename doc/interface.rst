@@ -10,8 +10,10 @@ byte-enabled line writes. This document gives everything that can be seen at
 the ports and registers, and is complete enough to write a testbench from.
 ``doc/plan.rst`` describes how the unit is built.
 
-Sizes are given for the default ``LANES = 16``. ``LANES`` may be 8, 12 or 16,
-and every lane-indexed bus scales with it.
+``LANES`` may be 8, 12 or 16, and every lane-indexed bus scales with it. The
+macro is built with ``LANES = 8``, the lane count nearest the planned 50,000
+cells at the first synthesis (``runs/synth_lanes.rst``), so a half-warp
+carries eight lanes and a unit-stride warp word load takes four issue cycles.
 
 Ports
 -----

@@ -1,7 +1,7 @@
 // Sabah-LSU top
 
 module sabah_lsu #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   // Core clock and reset
   input  logic                  clk,
