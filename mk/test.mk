@@ -18,10 +18,10 @@ test:
 	test $$failed -eq 0
 
 SIGNOFF_CONFIG = signoff/sabah_lsu.toml
-FUNCTION_CHECKS = lock,design,bench
+FUNCTION_CHECKS = lock,design,bench,mutants
 
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8
 
 # Hold the globally placed design to the floorplan and scan targets
 CHECK_DATABASE = $(FLOW_RESULTS)/3_3_place_gp.odb
