@@ -1,0 +1,131 @@
+# Implementation flow through placement
+
+FLOW_VARIANT ?= base
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_THREADS = 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/sabah_lsu/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_KEYS = $(FLOW_STAMPS)/keys
+
+# Keep cells out of mapping and repair
+# The platform overwrites DONT_USE_CELLS from the design's configuration, so
+# it goes on the command line. DFFHQx4 has no scan twin. Synthesis also
+# leaves SLVT out, so that repair spends it only where paths need it.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS)
+ORFS_SYNTH = $(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
+ORFS_PLACE = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Compute the stage keys
+# A stage reruns only when its key changes. The key hashes the flow variables
+# that the stage reads, the project files that they name and the key of the
+# stage before it, so an edit restarts the flow where it takes effect.
+# Each flow variable goes to the first stage that reads it, as ORFS's
+# variables.yaml lists them, the libraries go to synthesis, and the scan
+# stitching settings go to global placement. Variables that it does not list
+# go to the floorplan. The SDC and the files beside it
+# go to the netlist database, not to Yosys.
+define FLOW_KEY_PROGRAM
+import hashlib, os, re, sys, yaml
+values_file, flow_home, project, synth_dont_use = sys.argv[1:5]
+known = yaml.safe_load(open(os.path.join(flow_home, "scripts", "variables.yaml")))
+values = {}
+for line in open(values_file):
+    match = re.match(r"\s*(\w+)=(.*)$$", line.rstrip("\n"))
+    if match:
+        values[match.group(1)] = match.group(2)
+volatile = re.compile(r"^(RESULTS_|LOG_DIR|OBJECTS_DIR|REPORTS_DIR|WORK_HOME|NUM_CORES|ISSUE_|UNSET_|COMMAND_LINE|KLAYOUT|GDS_FINAL|GDS_MERGED|TIME_|MAKE|DESIGN_CONFIG|FLOW_VARIANT)")
+detail = re.compile(r"(RESIZE|DETAIL_PLACE|DETAIL_PLACEMENT|DPO|SETUP_|TNS_|SKIP_|MAX_REPAIR|CAP_MARGIN|SLEW_MARGIN|EARLY_SIZING|MATCH_CELL|BUFFER)")
+synthesis = {"DESIGN_NAME", "PLATFORM", "CORNER", "LIB_FILES", "ADDITIONAL_LIBS", "SYNTH_SCRIPT", "DFF_LIB_FILE", "DFF_MAP_FILE"}
+stitching = {"SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_BUFFER"}
+def stage(name):
+    if name == "SDC_FILE":
+        return "synth"
+    if name in stitching:
+        return "place"
+    stages = known.get(name, {}).get("stages", [])
+    if "All stages" in stages or "synth" in stages or name in synthesis:
+        return "yosys"
+    if not stages or "floorplan" in stages:
+        return "floorplan"
+    if "place" in stages:
+        return "detail" if detail.search(name) else "place"
+    return None
+order = ["yosys", "synth", "floorplan", "place", "detail"]
+digests = {name: hashlib.sha1() for name in order}
+digests["yosys"].update(synth_dont_use.encode())
+for name in sorted(values):
+    if volatile.match(name) or stage(name) is None:
+        continue
+    digest = digests[stage(name)]
+    digest.update(f"{name}={values[name]}\n".encode())
+    words = values[name].strip("'\"").split()
+    if name == "SDC_FILE":
+        folder = os.path.dirname(words[0])
+        words = sorted(os.path.join(folder, file) for file in os.listdir(folder))
+    for word in words:
+        path = os.path.abspath(word)
+        if path.startswith(project + os.sep) and os.path.isfile(path):
+            digest.update(open(path, "rb").read())
+key = ""
+for name in order:
+    digests[name].update(key.encode())
+    key = digests[name].hexdigest()
+    print(name, key)
+endef
+export FLOW_KEY_PROGRAM
+
+# Run a stage unless its key is the one last built
+# $(1) stage, $(2) this and later stages, $(3) commands
+define flow_stage
+@key=$$(grep '^$(1) ' $(FLOW_KEYS) | cut -d ' ' -f 2); \
+if [ -n "$$key" ] && [ "$$key" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+  echo "flow: $(1) is up to date"; \
+else \
+  echo "flow: running $(1)"; \
+  rm -f $(addprefix $(FLOW_STAMPS)/,$(2)); \
+  $(3) && echo $$key > $(FLOW_STAMPS)/$(1); \
+fi
+endef
+
+.PHONY: flow-keys synth floorplan global-place place flow-ci early
+
+flow-keys:
+	@mkdir -p $(FLOW_STAMPS)
+	@$(ORFS_PLACE) -s --eval 'flow-values: ; $$(file >$(FLOW_STAMPS)/values,$$(ISSUE_VARIABLES))@true' flow-values
+	@$(PYTHON_EXE) -c "$$FLOW_KEY_PROGRAM" $(FLOW_STAMPS)/values $(FLOW_HOME) $(CURDIR) '$(FLOW_SYNTH_DONT_USE)' > $(FLOW_KEYS)
+
+# Synthesize, then load the netlist with the SDC
+synth: flow-keys
+	$(call flow_stage,yosys,yosys synth floorplan place detail,$(ORFS_SYNTH) do-yosys-canonicalize do-yosys)
+	$(call flow_stage,synth,synth floorplan place detail,cp $$(sed -n 's/^ *SDC_FILE=//p' $(FLOW_STAMPS)/values) $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS_SYNTH) do-1_synth)
+
+# Build the floorplan, with scan flops, macros, taps and grid
+floorplan: synth
+	$(call flow_stage,floorplan,floorplan place detail,$(ORFS_PLACE) do-floorplan)
+
+# Place globally and stitch the scan chains
+global-place: floorplan
+	$(call flow_stage,place,place detail,$(ORFS_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# Repair, place in detail and repair timing
+place: global-place
+	$(call flow_stage,detail,detail,$(ORFS_PLACE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Check the globally placed design as CI does
+flow-ci: global-place
+	$(ORFS_PLACE) run RUN_SCRIPT=$(CURDIR)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_9_place_check
+
+# Judge constraints and taps on the placed database
+early: global-place
+	@database=$(FLOW_RESULTS)/3_3_place_gp.odb; \
+	if [ "$$(grep '^detail ' $(FLOW_KEYS) | cut -d ' ' -f 2)" = "$$(cat $(FLOW_STAMPS)/detail 2>/dev/null)" ]; then \
+	  database=$(FLOW_RESULTS)/3_place.odb; \
+	fi; \
+	echo "early: $$database"; \
+	signoff run signoff/sabah_lsu.toml --early $$database --out build/signoff/early -j $(FLOW_THREADS)

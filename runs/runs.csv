@@ -1,0 +1,6 @@
+run,date,lanes,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_area_um2,utilization_pct,cells,record
+synth16,2026-12-20 00:10,16,synthesis,,,,,,,,116015,synth_lanes.rst
+synth12,2026-12-20 00:10,12,synthesis,,,,,,,,91891,synth_lanes.rst
+synth8,2026-12-20 00:10,8,synthesis,,,,,,,,66998,synth_lanes.rst
+place1,2026-12-19 23:15,8,global placement failed (GPL-0301),,,,,,33412,52.0,66494,place1_fence_blockages.rst
+place2,2026-12-20 01:25,8,detailed placement with repair,-96.0,-26079,-16.5,0.099,,32355,52.9,68331,place2_fence_legalization.rst
