@@ -281,9 +281,14 @@ Writing the models took these decisions, which the RTL must follow.
   for that line, so at most one entry changes a cycle. A window flush changes
   every entry at once, and the cancel in the next cycle then clears every
   match.
-* The window is a circular register. A new line replaces the entry at the
-  pointer whether or not a store has removed it, and a removed entry is not
-  refilled first.
+* The model's window is a circular register. A new line replaces the entry
+  at the pointer whether or not a store has removed it. The RTL differs: a
+  new line takes a removed entry first and replaces the oldest only when four
+  are held, and a line expires once ``127 - 2 x LANES`` later reads have been
+  allocated (the plan gives the reason). The model therefore does not cover
+  the RTL's replacement order or the expiry. The rules it checks (cancel,
+  stored matches, bound) do not depend on which entry is replaced, and the
+  testbench checks the RTL's order read by read.
 * A half-warp retires when its last line leaves the read register, and only
   then does the tail move.
 * The ring must hold at least ``WINDOW + LANES`` slots. With fewer, the window
