@@ -50,7 +50,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Build the floorplan with the project's scripts
 # ORFS needs a first outline, which floorplan.tcl replaces with the sized
 # core before it places the macros. Scan flops replace plain flops right
-# after it, before the pins, macros and grid.
+# after it, before the pins, the fence and the grid.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 2.16

@@ -4,7 +4,6 @@ FLOW_VARIANT ?= base
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(FLOW_VARIANT)
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/sabah_lsu/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_KEYS = $(FLOW_STAMPS)/keys
 
@@ -24,12 +23,10 @@ ORFS_PLACE = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # Compute the stage keys
 # A stage reruns only when its key changes. The key hashes the flow variables
 # that the stage reads, the project files that they name and the key of the
-# stage before it, so an edit restarts the flow where it takes effect.
-# Each flow variable goes to the first stage that reads it, as ORFS's
-# variables.yaml lists them, the libraries go to synthesis, and the scan
-# stitching settings go to global placement. Variables that it does not list
-# go to the floorplan. The SDC and the files beside it
-# go to the netlist database, not to Yosys.
+# stage before it, so an edit restarts the flow where it takes effect. A
+# variable belongs to the first stage that ORFS's variables.yaml gives it, and
+# one that the file does not list belongs to the floorplan. The SDC and the
+# files beside it belong to the netlist database, not to Yosys.
 define FLOW_KEY_PROGRAM
 import hashlib, os, re, sys, yaml
 values_file, flow_home, project, synth_dont_use = sys.argv[1:5]
@@ -56,6 +53,9 @@ def stage(name):
     if "place" in stages:
         return "detail" if detail.search(name) else "place"
     return None
+# Files that the flow writes, such as the clock period that synthesis leaves,
+# appear between runs and must not change a key.
+work = os.path.abspath(values.get("WORK_HOME", os.path.join(project, "build")))
 order = ["yosys", "synth", "floorplan", "place", "detail"]
 digests = {name: hashlib.sha1() for name in order}
 digests["yosys"].update(synth_dont_use.encode())
@@ -70,6 +70,8 @@ for name in sorted(values):
         words = sorted(os.path.join(folder, file) for file in os.listdir(folder))
     for word in words:
         path = os.path.abspath(word)
+        if path.startswith(work + os.sep):
+            continue
         if path.startswith(project + os.sep) and os.path.isfile(path):
             digest.update(open(path, "rb").read())
 key = ""

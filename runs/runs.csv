@@ -4,3 +4,4 @@ synth12,2026-12-20 00:10,12,synthesis,,,,,,,,91891,synth_lanes.rst
 synth8,2026-12-20 00:10,8,synthesis,,,,,,,,66998,synth_lanes.rst
 place1,2026-12-19 23:15,8,global placement failed (GPL-0301),,,,,,33412,52.0,66494,place1_fence_blockages.rst
 place2,2026-12-20 01:25,8,detailed placement with repair,-96.0,-26079,-16.5,0.099,,32355,52.9,68331,place2_fence_legalization.rst
+place3,2026-12-20 02:30,8,detailed placement with repair,0.55,0,-16.5,0.099,,32413,52.9,67444,place3_timing_met.rst

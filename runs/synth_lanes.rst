@@ -47,8 +47,7 @@ Totals
 
 At 16 lanes the design has 2.3 times the 50,000 cells of the plan, and at 8
 lanes it still has 34% more. Eight lanes is the count nearest 50,000, so the
-placement runs use ``LANES = 8``. The choice stays with the RTL's default
-parameter, which is 16 until it is changed there.
+placement runs use ``LANES = 8``, which is now the RTL's default.
 
 Cells by unit at 16 lanes
 -------------------------
