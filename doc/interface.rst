@@ -340,7 +340,8 @@ The registers are 32 bits wide on the AHB-Lite slave at ``hclk``. Every access
 has zero wait states, except that an ERROR response takes the usual two
 cycles. An access to an address not listed below, or of a size other than 32
 bits (``ahb_hsize`` other than 2), answers ERROR. Writes to read-only
-registers are ignored and answer OKAY.
+registers are ignored and answer OKAY. ``ahb_hrdata`` keeps the data of the last OKAY read, or zero after a
+fabric reset, in every cycle that is not the data phase of an OKAY read.
 
 .. list-table::
    :header-rows: 1
