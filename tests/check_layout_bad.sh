@@ -88,7 +88,7 @@ expect_fail() {
 # Move the right column's upper SRAM 5 um east
 echo "check_layout_bad: building moved_macro"
 if make_case moved_macro '
-set inst [find_inst {u_line_buffer/g_bank\[0\].u_high/*}]
+set inst [find_inst {u_line_buffer/g_bank\[0\].u_high/u_macro}]
 $inst setPlacementStatus PLACED
 set location [$inst getLocation]
 $inst setLocation [expr {[lindex $location 0] + 5 * $dbu}] [lindex $location 1]
@@ -103,7 +103,7 @@ fi
 # Turn the left column's lower SRAM to R0
 echo "check_layout_bad: building turned_macro"
 if make_case turned_macro '
-set inst [find_inst {u_line_buffer/g_bank\[1\].u_low/*}]
+set inst [find_inst {u_line_buffer/g_bank\[1\].u_low/u_macro}]
 set box [$inst getBBox]
 $inst setPlacementStatus PLACED
 $inst setOrient R0
@@ -128,12 +128,18 @@ else
   failed=$((failed + 1))
 fi
 
-# Move a staging cell out of its fence
+# Move one staging cell in twenty out of its fence
+# Before legalization the check allows 1% of the group outside, so the case
+# moves 5%.
 echo "check_layout_bad: building stray_staging_cell"
 if make_case stray_staging_cell '
-set inst [find_inst {u_staging/*}]
 set core [$block getCoreArea]
-$inst setLocation [expr {[$core xMin] + 20 * $dbu}] [expr {[$core yMin] + 135 * $dbu}]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match {u_staging/*} [$inst getName]] && [incr count] % 20 == 0} {
+    $inst setLocation [expr {[$core xMin] + 20 * $dbu}] [expr {[$core yMin] + 135 * $dbu}]
+  }
+}
 '; then
   expect_fail stray_staging_cell staging_fence_cells
 else
