@@ -46,8 +46,10 @@ cases then fail the check as intended.
    * - step
      - time in the second run
    * - ``test-function`` (lock, design, bench, mutants on 8 cores)
-     - 6 min
-   * - ``flow-ci`` (synthesis, floorplan, global placement, check)
-     - 17 min
-   * - ``early``, ``check-layout``, ``check-layout-bad``
-     - 3 min
+     - 4 min
+   * - ``flow-ci`` (synthesis 3, floorplan 3, global placement 14, check 1)
+     - 21 min
+   * - ``early`` and ``check-layout``
+     - 5 min
+   * - ``check-layout-bad``
+     - 2 min

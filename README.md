@@ -54,8 +54,9 @@ Open items that the checks above do not show:
   with no margin yet for the clock tree's skew.
 * The staging fence is 35.7 um wide, not the plan's 28 um, because the fence
   must hold the 8-lane staging file at a density that legalizes.
-* CI took 26 minutes in a clean clone on this machine, above its 20-minute
-  aim, most of it in global placement (13 minutes).
+* CI took about 30 minutes in a clean clone on this machine
+  (runs/ci_clean_clone.rst), above its 20-minute aim, most of it in global
+  placement (14 minutes).
 * The design has one level, so timing across levels does not apply.
 
 
