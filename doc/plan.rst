@@ -761,8 +761,9 @@ full 3%, so the 1.5% is the design target that leaves the chip its share.
 The grid was analysed on the placed trial at 8 lanes, before the clock
 tree, with the flow's drop analysis fed at every M9 strap, a toggle rate of
 0.2 and the typical corner at 0.7 V. The SRAMs drew their Liberty power,
-2.8 to 5.5 mW each, which is above the 2 mW of the specification. These
-figures are estimates.
+2.8 to 5.5 mW each, which is above the 2 mW of the specification. This was
+a trial outside the run table, with no record in ``runs/``, and its figures
+are estimates until sign-off's drop analysis runs on a routed design.
 
 .. list-table::
    :header-rows: 1
@@ -787,8 +788,9 @@ The worst points are clock gates that drive a whole 512-bit register, which
 carry that register's clock power alone until the clock tree splits the
 load, and the request queue (10.6 mV, 1.5%), whose Liberty power of 5.5 mW
 is nearly three times the specification's. Away from these and their
-neighbours the drop stays under 1%. The drop must be analysed again once the clock tree is built, and
-the clock gates' neighbourhood is the first place to look if it misses.
+neighbours the drop stays under 1%. The drop must be analysed again once
+the clock tree is built, and the clock gates' neighbourhood is the first
+place to look if it misses.
 
 Layout check
 ~~~~~~~~~~~~

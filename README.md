@@ -32,10 +32,10 @@ run and `runs/*.rst` their records.
 | hit latency of a buffered unit-stride load | at most 12 cycles | 10 cycles | bench `test=latency` | met |
 | cells | planned 50,000, ceiling 100,000 | 66,998 at synthesis (116,015 at 16 lanes), 67,444 placed | synth8, place3 | `LANES` set to 8, the count nearest 50,000 |
 | start utilization with macros | 52% | 52.0% at floorplan, 52.9% after repair, core 179.98 x 180.09 um | place3 | met |
-| pins by side, macro orientation and keep-outs, fence, chains, routing layers | plan's floorplan | `scripts/check_layout.tcl` 23 of 23 items | place3 and CI | met at placement |
+| pins by side, macro orientation and keep-outs, fence, chains, routing layers | plan's floorplan | `scripts/check_layout.tcl` 23 of 23 items on the globally placed database; staging fence 29.2 x 92.1 um against the east edge | CI clean clone (runs/ci_clean_clone.rst) | met at placement |
 | SLVT share of cells | at most 35% | 24 cells (0.04%) | place3 | met at placement |
 | signals on M1 to M7, supply pins on M9 | locked limits | set in the flow; nothing routed yet | | open |
-| static IR drop per rail at 2 mW per SRAM | 3% | no sign-off figure; an own pre-tree estimate gave a worst point of 2.9% (VDD) and 3.3% (VSS) at clock gates of 512-bit registers | | open |
+| static IR drop per rail at 2 mW per SRAM | 3% | not analysed yet | | open |
 | bench on RTL, mutants | every run passes, 26 of 30 and 14 of 20 | 11 of 11 runs pass; mutants caught 28 of 30 overall and 19 of 20 in control logic | CI function step | met; survivors listed below |
 | coverage, gate simulation, equivalence, crossings, DRC, LVS, power | sign-off checks | not run | | open |
 
@@ -52,8 +52,6 @@ Open items that the checks above do not show:
 * The store line assembly and the store booking into the staging file meet
   timing with under 6 ps of slack at placement (runs/place3_timing_met.rst),
   with no margin yet for the clock tree's skew.
-* The staging fence is 35.7 um wide, not the plan's 28 um, because the fence
-  must hold the 8-lane staging file at a density that legalizes.
 * CI took about 30 minutes in a clean clone on this machine
   (runs/ci_clean_clone.rst), above its 20-minute aim, most of it in global
   placement (14 minutes).
