@@ -36,12 +36,13 @@ register is loaded at that edge.
      - intake register
    * - 1
      - ``lsu_quad_agu``, ``lsu_store``, ``lsu_staging``
-     - lane addresses, alignment and faults, and for a store the staging
-       booking and the data write through port B
+     - lane addresses, alignment and faults, and for a store the choice of
+       its staging entry and the data write through port B
      - stage 1 register (line, word, byte, flags per lane)
    * - 2
      - ``lsu_sort``
-     - 120 lane comparisons, bucket leaders, window precompare
+     - 120 lane comparisons, bucket leaders, window precompare, a store's
+       staging booking recorded
      - stage 3 register in ``lsu_alloc``
    * - 3
      - ``lsu_alloc``
@@ -80,6 +81,17 @@ Stage 3 holds a half-warp for one cycle per L1 request it sends, at least one
 cycle, and at least two cycles when it touches two or more lines. Every later
 stage takes one half-warp per cycle when each touches one line.
 
+Stage 3's ready runs back through stage 2 to the intake in the same cycle, so
+it is built from flops and a few gates. Whether the half-warp has one line,
+or one line left, is kept in two flops of the stage 3 register, the request
+queue gives its room as a flop, and the lane map input queue gives it from
+its count. The fields of the stage 3 register that are loaded once per
+half-warp are clock gated by that ready.
+
+The L1 request path leaves the table at stage 3. A request passes the write
+flops beside the queue macro, the macro, a three-word prefetch, the assembly
+register and the request register (see the store path).
+
 Slot ring
 ---------
 
@@ -95,8 +107,9 @@ use are those from the tail up to the head.
 * A new line takes the slot at the head in the cycle that sends its read, and
   the head steps by one. Stage 3 records the slot of every bucket as it goes
   (a hit takes its window slot in the first cycle) and pushes the lane map
-  entry in its last cycle, so an entry never names a slot that has not yet
-  been marked waiting.
+  entry in its last cycle. The line buffer marks the slot waiting one cycle
+  after the claim, and the entry reaches the return sequencer two cycles
+  after its push, so the sequencer never sees a claimed slot's old bits.
 * Each lane map entry records a bound, the oldest valid window slot at its
   allocation, or the head when the window is empty. No line of the half-warp
   is older than its bound, and bounds never decrease in issue order.
@@ -181,8 +194,7 @@ order.
 Stage 3 pushes its results, with the slot of every bucket, into a two-entry
 input queue, which gives each lane the slot of its bucket leader and drains
 into the 64-entry FIFO in the lane map macro or straight into the three-entry
-prefetch buffer. The macro has one port, used by one
-operation a cycle.
+prefetch buffer. The macro has one port, used by one operation a cycle.
 
 * A refill read starts in every cycle in which the FIFO holds an entry and
   the prefetch entries plus the reads in flight, less the entry taken this
@@ -200,6 +212,12 @@ with stage 3 held, after which the bypass resumes. The input queue has two
 places so that stage 3 sees a ready from registers alone, while the drain
 depends on the entry the return sequencer takes in the same cycle.
 
+The prefetch buffer is a ring of three entries with one-hot read and write
+pointers. An entry is written at the write pointer and stays in place until
+it is taken, and the return sequencer reads the entry at the read pointer.
+The sequencer's pop is decided late in its cycle, after the pick, and it only
+moves the read pointer, so it selects no entry data.
+
 Line buffer
 -----------
 
@@ -214,8 +232,11 @@ the bank's input flops and written at the following edge. The slot turns
 valid at the same edge as the input flops, and a read picked one cycle later
 reaches the macro after the write. A response for a slot that is not waiting
 is dropped and counted, and changes no data. A new slot is marked waiting and
-not valid in the cycle its read is sent. Fills always win their bank, so
-``l1_rsp_ready`` is high in every cycle outside a core reset.
+not valid one cycle after its read is sent, from a registered copy of the
+claim, which keeps the decode into 128 slot bits out of the reuse loop. Its
+read leaves the queue several cycles later, so no response for it can come
+before the mark. Fills always win their bank, so ``l1_rsp_ready`` is high in
+every cycle outside a core reset.
 
 Read sequencer and skid registers
 ---------------------------------
@@ -228,15 +249,23 @@ read early, so the prefetch entry is released without waiting for the slot
 comparisons.
 
 A candidate is picked when its slot is valid, its bank is not taken by the
-fill in the response register, and the read register does not hold. Each read is followed by its lanes, word and byte offsets through the
-macro stages. At the macro outputs it lands in a queue of three line-wide
-registers: the read register, which feeds the rotate network, and two skid
-registers. The read register holds while it waits for a staging entry or a
-writeback slot, and no new pick is made while it holds. The reads still in
-flight then land in the skid registers, because the count of queued and
-in-flight reads never exceeds three. A read is never lost to a fill that
-takes its bank, since every line leaves the macro outputs in the cycle after
-its read.
+fill in the response register, and the read register does not hold. The
+candidate register carries a flag equal to its slot's valid bit. The flag is
+loaded with that bit, corrected by the claim and the fill of the same cycle,
+when the candidate is formed, and follows the same claims and fills while it
+waits, so the pick needs no 128-way select of the slot bits. Each read is
+followed by its lanes, word and byte offsets through the macro stages. At the
+macro outputs it lands in a queue of three line-wide registers: the read
+register, which feeds the rotate network, and two skid registers. The read
+register holds while it waits for a staging entry or a writeback slot, and no
+new pick is made while it holds. The reads still in flight then land in the
+skid registers, because the count of queued and in-flight reads never exceeds
+three. A read is never lost to a fill that takes its bank, since every line
+leaves the macro outputs in the cycle after its read. A register of the queue
+that loads takes the new read exactly when no older read sits behind it, so
+its select comes from the count alone, and the pick at the head, which waits
+for a staging entry and a writeback place, drives only the clock gate enables
+of the three registers.
 
 Staging file
 ------------
@@ -253,6 +282,16 @@ writeback and read port B feeds the line assembly.
 * A store books the highest free entry as it leaves stage 1. Stores hold at
   most three entries, and a store takes the last free entry only when no
   load is waiting for one at the read register, so a load can always return.
+* Port B writes a store's data into the entry that it would book in every
+  cycle that the store waits in the intake register and may book, and the
+  last such write is the one in the cycle that it leaves. That entry is free
+  and no load books it in the same cycle, so the early writes disturb
+  nothing, and the data write does not wait for stage 3's ready.
+* The booking loads a flop of pending entries as the store leaves stage 1,
+  and the entry state takes it from there one cycle later. In that cycle the
+  pending entry already counts as booked and held by a store, so no load or
+  store can take it. The ready chain from stage 3 then ends at that flop
+  rather than at the entry state and the data write of every lane.
 * An entry is freed when its beat enters the writeback register. A load's
   beat waits until its last line is written, a store's beat until its last L1
   write is accepted.
@@ -270,11 +309,21 @@ placement however many stores follow it.
 
 Stage 3 sends one request a cycle into the two-port request queue: a load's
 new lines with their slots, and a store's lines with its entry, bucket and a
-mark on the last line. The front word of the queue reads the store's entry
-through port B and assembles the line in one stage: for every byte, the
-highest completing lane of that bucket with that word and byte enabled gives
-the byte, and the byte enables are the OR of those lanes. The result loads
-the L1 write data register together with the request register. The assembly
+mark on the last line. The line is assembled in two steps.
+
+* While the request is the front word of the queue, the store's placement is
+  read through port B. For every byte the highest completing lane of the
+  line's bucket with that word and byte enabled is found, and its number and
+  the byte enables (the OR of those lanes) are loaded into the assembly
+  register with the request.
+* In the next step the store's data are read through port B by the entry in
+  the assembly register, every byte is taken from its lane, and the line
+  loads the L1 write data register together with the request register.
+
+The staging read and the lane priority therefore take separate cycles, and
+every request, read or write, spends one more cycle in the queue. The L1
+write data and byte enable registers are clock gated, so ``l1_req_ready``
+drives gate enables rather than a select in front of each flop. The assembly
 is about 11,000 cells at 16 lanes (see the flop table) and sits in the south
 strip beside the L1 data pins.
 
@@ -339,6 +388,113 @@ above the 0.98 of the specification, and the testbench's workload run
 reports the figure of record. A half-warp that spans two lines takes two
 cycles in stage 3 and in the sequencer, so the figure assumes lines aligned
 to 64 bytes.
+
+Timing paths
+------------
+
+Placed timing is judged at SS in ``func``, with scan flops, clock gates, 5%
+OCV, 30 ps of setup uncertainty and ideal clocks, on the placed database
+after repair of slew and capacitance, with wires estimated from placement.
+With the RTL of 01:10 on 20 December the flow's placement at 8 lanes missed
+the 1,000 ps period by 24 ps on 187 endpoints, and several other paths were
+within 50 ps. Most of them crossed three or more units in one cycle, so they
+would also have had no margin for the clock tree's skew. Each was shortened
+at its cause, as the table shows. No stage was added between the handshake
+and the staging booking, so the hit latency stays at 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - path
+     - cause
+     - change
+   * - store booking, from the request queue's count through stage 3's
+       ready, stage 2 and the intake to the staging data
+     - Stage 3's ready compared the queue's count and tested the held lanes
+       with a subtractor. It then ran back to the intake, and the store's
+       booking selected the port B write of every lane at the east edge.
+     - The queue's room and the single-line tests are flops. A waiting store
+       writes its data before it books, and the booking only loads a flop of
+       pending entries (see the staging file).
+   * - line assembly, from the front word of the request queue to the L1
+       write data register
+     - The front store's entry selected port B's read multiplexers of every
+       lane, and the lane priority of every byte and the byte gather
+       followed in the same cycle.
+     - An assembly register splits the work into the lane priority and the
+       data gather (see the store path).
+   * - stage 3's ready to the stage 3 register
+     - The ready selected the load of about 500 flops.
+     - Those fields are clock gated by the ready.
+   * - pick to the lane map and to the read and skid registers
+     - The pick selected its slot's valid bit out of 128, and the pop and
+       the pick then selected every bit of the shifting prefetch buffer and
+       of the read and skid registers.
+     - A flag follows the candidate's slot bit, the prefetch buffer is a
+       ring, and the read and skid registers take their select from the
+       count.
+   * - reuse loop to the slot bits
+     - A new slot's claim was decoded into 128 valid and waiting bits in the
+       cycle of the loop.
+     - The claim is registered and applied a cycle later.
+   * - ``l1_req_ready`` to the L1 request registers
+     - The ready arrives 500 ps into the cycle and selected the load of 64
+       byte enable flops.
+     - The byte enable register is clock gated.
+
+The next table gives each path's worst slack, its logic levels and the
+buffers on it, before and after the changes. Both runs are the project's
+flow through placement repair (``3_4_place_resized``) at 8 lanes with
+timing-driven global placement, timed with OpenSTA as above. A path that
+changed its ends is given with its new ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - before (ps, levels + buffers)
+     - after (ps, levels + buffers)
+   * - store booking
+     - -24.3, 15 + 7
+     - +71.6, 11 + 6 (to the pending flops)
+   * - line assembly
+     - -10.1, 9 + 6
+     - +87.8, 9 + 7 (to the assembly register)
+   * - return network, read register fields through ``lsu_rotate``
+     - +24.1, 9 + 3
+     - +82.0, 12 + 5
+   * - stage 3's ready to the stage 3 register
+     - +29.9, 10 + 7
+     - +177.3, 8 + 3
+   * - reuse loop, last line to the window
+     - +50.5, 11 + 4
+     - +60.8, 9 + 3
+   * - ``l1_req_ready`` to the L1 request registers
+     - +46.8, 4 + 7
+     - +61.9, 3 + 5 (to the staging entry state)
+   * - reuse loop to the slot bits
+     - +95.8, 12 + 2
+     - +320.7, 8 + 2 (from the fill)
+   * - pick to the lane map
+     - +97.1, 13 + 3
+     - +142.9, 14 + 2
+   * - pick to the read and skid registers
+     - +148.5, 8 + 5
+     - +238.9, 2 + 5
+   * - sort network
+     - +339.4, 7 + 3
+     - +220.0, 11 + 2
+   * - worst slack, total negative slack, failing endpoints
+     - -24.3 ps, -2,033 ps, 187
+     - +60.8 ps, 0, 0
+
+The reuse loop, the architecture's fixed point, is now the worst path. The
+sort network lost 119 ps to the single-line test of the stage 3 register and
+keeps 220 ps. The changes add 332 flops and three clock gates at 8 lanes, and
+the flow's synthesis gives 65,247 cells against 67,207 before. About 1,600
+of that difference is in ``lsu_rotate``, whose RTL did not change and which
+Yosys maps differently in the new netlist.
 
 Resets
 ------

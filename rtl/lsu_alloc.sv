@@ -7,6 +7,7 @@ module lsu_alloc
 ) (
   input  logic                          clk,
   input  logic                          core_reset,
+  input  logic                          test_enable,
   input  logic                          cfg_reuse,
 
   // Stage 2 results
@@ -71,10 +72,26 @@ module lsu_alloc
 
   localparam int AGE_LIMIT = SLOTS - 2 * LANES - 1;
 
+  // Tell whether at most one lane is set
+  function automatic logic at_most_one(input logic [LANES-1:0] lanes);
+    logic seen;
+    at_most_one = 1'b1;
+    seen = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (seen && lanes[lane]) begin
+        at_most_one = 1'b0;
+      end
+      seen = seen | lanes[lane];
+    end
+  endfunction
+
   // Stage 3 register
+  logic                                 held_clk;
   logic                                 held_valid;
   logic                                 held_first;
   logic [LANES-1:0]                     held_remaining;
+  logic                                 held_lines_single;
+  logic                                 held_remaining_single;
   logic [3:0]                           held_op;
   logic [ENTRY_BITS-1:0]                held_entry;
   logic [LINE_BITS-1:0]                 held_line [LANES];
@@ -120,7 +137,6 @@ module lsu_alloc
   logic                                 is_store;
   logic                                 is_flush;
   logic [4:0]                           line_count;
-  logic                                 lines_single;
   logic [SLOT_BITS:0]                   used_after;
   logic                                 slots_free;
   logic                                 slots_ok;
@@ -130,7 +146,6 @@ module lsu_alloc
   logic [LANES-1:0]                     lane_hit_load;
   logic                                 go;
   logic                                 done;
-  logic                                 remaining_single;
   logic                                 load_request;
   logic                                 insert;
   logic                                 flush;
@@ -230,16 +245,15 @@ module lsu_alloc
 
   // Decide whether stage 3 moves
   // The lane map entry is pushed in the last cycle, once every new line has
-  // its slot.
+  // its slot. Whether the half-warp has one line, or one line left, is kept
+  // in flops, which keeps stage 3's ready short on its way to the intake.
   always_comb begin
-    remaining_single = (held_remaining & (held_remaining - 1'b1)) == '0;
-    lines_single = (held_first_lane & (held_first_lane - 1'b1)) == '0;
     if (held_first) begin
       go = held_valid && map_ready && queue_ready && slots_ok;
-      done = go && lines_single;
+      done = go && held_lines_single;
     end else begin
-      go = held_valid && queue_ready && (map_ready || !remaining_single);
-      done = go && remaining_single;
+      go = held_valid && queue_ready && (map_ready || !held_remaining_single);
+      done = go && held_remaining_single;
     end
   end
 
@@ -414,23 +428,32 @@ module lsu_alloc
   always_ff @(posedge clk) begin
     if (!sort_ready && go) begin
       held_remaining <= request_rest;
+      held_remaining_single <= at_most_one(request_rest);
     end
   end
 
   // Load the half-warp's fields
-  always_ff @(posedge clk) begin
-    if (sort_ready) begin
-      held_op <= sort_op;
-      held_entry <= sort_entry;
-      held_done <= sort_done;
-      held_fault <= sort_fault;
-      held_first_lane <= sort_first;
-      for (int lane = 0; lane < LANES; lane++) begin
-        held_line[lane] <= sort_line[lane*LINE_BITS +: LINE_BITS];
-        held_word[lane] <= sort_word[lane*4 +: 4];
-        held_byte[lane] <= sort_byte[lane*2 +: 2];
-        held_leader[lane] <= sort_leader[lane*4 +: 4];
-      end
+  // The fields are clock gated, so stage 3's ready drives one gate enable
+  // rather than a select in front of every flop.
+  lsu_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (sort_ready),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_op <= sort_op;
+    held_entry <= sort_entry;
+    held_done <= sort_done;
+    held_fault <= sort_fault;
+    held_first_lane <= sort_first;
+    held_lines_single <= at_most_one(sort_first);
+    for (int lane = 0; lane < LANES; lane++) begin
+      held_line[lane] <= sort_line[lane*LINE_BITS +: LINE_BITS];
+      held_word[lane] <= sort_word[lane*4 +: 4];
+      held_byte[lane] <= sort_byte[lane*2 +: 2];
+      held_leader[lane] <= sort_leader[lane*4 +: 4];
     end
   end
 

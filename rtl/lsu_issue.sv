@@ -31,6 +31,7 @@ module lsu_issue
   input  logic                          agu_ready,
   input  logic                          store_book_ok,
   output logic                          agu_load,
+  output logic                          store_waiting,
 
   output logic                          accepted,
   output logic                          busy
@@ -57,6 +58,7 @@ module lsu_issue
   // A store also needs a staging entry for its data.
   assign agu_load = main_valid && agu_ready && (!main_op[OP_STORE] || store_book_ok);
   assign main_free = !main_valid || agu_load;
+  assign store_waiting = main_valid && main_op[OP_STORE];
   assign main_load = main_free && (skid_valid || accepted);
   assign skid_load = accepted && !main_free;
 

@@ -73,10 +73,10 @@ module lsu_lane_map
   // Prefetch buffer
   logic [MAP_BITS-1:0]                  prefetch [3];
   logic [1:0]                           prefetch_count;
+  logic [2:0]                           prefetch_write;
+  logic [2:0]                           prefetch_read;
   logic                                 prefetch_clk [3];
   logic [2:0]                           prefetch_load;
-  logic [2:0]                           prefetch_new;
-  logic [1:0]                           prefetch_position;
   logic [MAP_BITS-1:0]                  arrival;
   logic                                 arrive;
   logic                                 read_launch;
@@ -255,22 +255,31 @@ module lsu_lane_map
   );
 
   // Fill the prefetch buffer
+  // The buffer is a ring with one-hot pointers. An arrival is written at
+  // the write pointer and never shifted, so the pop of the return sequencer
+  // moves only the read pointer and selects no data.
   assign arrive = read_macro || bypass;
   assign arrival = read_macro ? macro_rdata : composed;
-  assign prefetch_position = next_pop ? prefetch_count - 2'd1 : prefetch_count;
 
   always_comb begin
     for (int position = 0; position < 3; position++) begin
-      prefetch_new[position] = arrive && prefetch_position == 2'(position);
-      prefetch_load[position] = (next_pop && 2'(position + 1) < prefetch_count) || prefetch_new[position];
+      prefetch_load[position] = arrive && prefetch_write[position];
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       prefetch_count <= '0;
+      prefetch_write <= 3'b001;
+      prefetch_read <= 3'b001;
     end else begin
       prefetch_count <= prefetch_count - 2'(next_pop) + 2'(arrive);
+      if (arrive) begin
+        prefetch_write <= {prefetch_write[1:0], prefetch_write[2]};
+      end
+      if (next_pop) begin
+        prefetch_read <= {prefetch_read[1:0], prefetch_read[2]};
+      end
     end
   end
 
@@ -284,21 +293,22 @@ module lsu_lane_map
 
     logic [MAP_BITS-1:0] value;
 
-    if (position < 2) begin : g_shift
-      always_ff @(posedge prefetch_clk[position]) begin
-        value <= prefetch_new[position] ? arrival : prefetch[position+1];
-      end
-    end else begin : g_last
-      always_ff @(posedge prefetch_clk[position]) begin
-        value <= arrival;
-      end
+    always_ff @(posedge prefetch_clk[position]) begin
+      value <= arrival;
     end
 
     assign prefetch[position] = value;
   end
 
+  // Read the oldest entry
+  always_comb begin
+    next_entry = '0;
+    for (int position = 0; position < 3; position++) begin
+      next_entry = next_entry | ({MAP_BITS{prefetch_read[position]}} & prefetch[position]);
+    end
+  end
+
   assign next_valid = prefetch_count != 2'd0;
-  assign next_entry = prefetch[0];
   assign busy = waiting_count != 2'd0 || fifo_count != '0 || read_launch || read_macro || next_valid;
 
 endmodule

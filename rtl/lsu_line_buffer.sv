@@ -23,6 +23,10 @@ module lsu_line_buffer
   input  logic [SLOT_BITS-1:0]          read_slot,
   output logic [SLOTS-1:0]              slot_valid,
   output logic [1:0]                    fill_bank,
+  output logic                          claim_valid,
+  output logic [SLOT_BITS-1:0]          claim_index,
+  output logic                          fill,
+  output logic [SLOT_BITS-1:0]          fill_slot,
 
   // Read register and skid registers
   input  logic                          capture_bank,
@@ -39,7 +43,6 @@ module lsu_line_buffer
   logic [511:0]                         response_data;
   logic                                 response_clk;
   logic [SLOTS-1:0]                     slot_waiting;
-  logic                                 fill;
   logic [1:0]                           bank_ce;
   logic [1:0]                           bank_we;
   logic [5:0]                           bank_row [2];
@@ -83,10 +86,30 @@ module lsu_line_buffer
   // Take only responses that a slot waits for
   assign fill = response_valid && slot_waiting[response_id];
   assign event_dropped = response_valid && !slot_waiting[response_id];
+  assign fill_slot = response_id;
 
   // Reads keep off the bank that the response register holds
   assign fill_bank[0] = response_valid && !response_id[0];
   assign fill_bank[1] = response_valid && response_id[0];
+
+  // Register the claim of a new slot
+  // The slot bits change one cycle after stage 3 claims the slot, which
+  // keeps the 128-way decode out of the reuse loop. The slot's response and
+  // its lane map entry both come later than that, so nothing sees the old
+  // bits of a claimed slot.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      claim_valid <= 1'b0;
+    end else begin
+      claim_valid <= slot_claim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_claim) begin
+      claim_index <= slot_claim_index;
+    end
+  end
 
   // Track the slots
   always_ff @(posedge clk) begin
@@ -95,7 +118,7 @@ module lsu_line_buffer
       slot_waiting <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (slot_claim && slot_claim_index == SLOT_BITS'(slot)) begin
+        if (claim_valid && claim_index == SLOT_BITS'(slot)) begin
           slot_valid[slot] <= 1'b0;
           slot_waiting[slot] <= 1'b1;
         end else if (fill && response_id == SLOT_BITS'(slot)) begin
@@ -106,7 +129,7 @@ module lsu_line_buffer
     end
   end
 
-  assign waiting_any = |slot_waiting;
+  assign waiting_any = claim_valid || |slot_waiting;
 
   // Drive the macro input flops
   // The flops sit beside the macro pins. A fill always wins its bank, and

@@ -13,9 +13,9 @@ module lsu_req_queue
   input  logic [QUEUE_BITS-1:0]         queue_word,
 
   // Line assembly
-  output logic                          advance,
-  output logic                          front_valid,
   output logic [QUEUE_BITS-1:0]         front_word,
+  output logic                          assemble,
+  output logic                          send,
 
   // L1 request port
   output logic                          l1_req_valid,
@@ -43,6 +43,8 @@ module lsu_req_queue
   logic [6:0]                           write_pointer;
   logic [6:0]                           read_pointer;
   logic [7:0]                           stored;
+  logic                                 queue_full;
+  logic                                 queue_last;
   logic [7:0]                           readable;
   logic                                 read;
   logic                                 read_pending;
@@ -55,12 +57,20 @@ module lsu_req_queue
   logic [PREFETCH-1:0]                  prefetch_load;
   logic [PREFETCH-1:0]                  prefetch_new;
   logic                                 pop;
+  logic                                 front_valid;
+
+  // Assembly and output stages
+  logic                                 assembly_valid;
+  logic                                 assembly_write;
+  logic                                 assembly_last;
+  logic [LINE_BITS-1:0]                 assembly_line;
+  logic [SLOT_BITS-1:0]                 assembly_slot;
+  logic                                 assembly_free;
+  logic                                 output_free;
   logic                                 output_last;
   logic [ENTRY_BITS-1:0]                output_entry;
 
   // Register the write beside the macro
-  assign queue_ready = stored != 8'(QUEUE_DEPTH);
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_enable <= 1'b0;
@@ -96,6 +106,21 @@ module lsu_req_queue
       if (read) begin
         read_pointer <= read_pointer + 1'b1;
       end
+    end
+  end
+
+  // Register the room for stage 3
+  // The count sits beside the macro at the south edge, so stage 3 reads a
+  // flop that says whether the count will be below the depth after this
+  // cycle's push and read.
+  assign queue_full = stored == 8'(QUEUE_DEPTH);
+  assign queue_last = stored == 8'(QUEUE_DEPTH - 1);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      queue_ready <= 1'b1;
+    end else begin
+      queue_ready <= !((queue_full && queue_push == read) || (queue_last && queue_push && !read));
     end
   end
 
@@ -139,19 +164,41 @@ module lsu_req_queue
     end
   end
 
-  // Move the front word into the request register
-  // The ready input only drives enables. The line assembly works on the
-  // front word in the same cycle.
-  assign advance = !l1_req_valid || l1_req_ready;
+  // Move the front word into the assembly register
+  // The line assembly finds each byte's lane while the word is at the front
+  // and gathers the data one cycle later, so the staging read and the lane
+  // priority take separate cycles. The ready input only drives enables.
+  assign output_free = !l1_req_valid || l1_req_ready;
+  assign assembly_free = !assembly_valid || output_free;
   assign front_valid = prefetch_count != '0;
   assign front_word = prefetch[0];
-  assign pop = advance && front_valid;
+  assign pop = assembly_free && front_valid;
+  assign assemble = pop;
+  assign send = output_free && assembly_valid;
 
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      assembly_valid <= 1'b0;
+    end else if (assembly_free) begin
+      assembly_valid <= front_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      assembly_write <= front_word[QUEUE_WRITE];
+      assembly_last <= front_word[QUEUE_LAST];
+      assembly_line <= front_word[QUEUE_LINE +: LINE_BITS];
+      assembly_slot <= front_word[QUEUE_SLOT +: SLOT_BITS];
+    end
+  end
+
+  // Move the assembled request into the request register
   always_ff @(posedge clk) begin
     if (port_reset) begin
       l1_req_valid <= 1'b0;
-    end else if (advance) begin
-      l1_req_valid <= front_valid;
+    end else if (output_free) begin
+      l1_req_valid <= assembly_valid;
     end
   end
 
@@ -162,12 +209,12 @@ module lsu_req_queue
       l1_req_id <= '0;
       output_last <= 1'b0;
       output_entry <= '0;
-    end else if (pop) begin
-      l1_req_write <= front_word[QUEUE_WRITE];
-      l1_req_addr <= front_word[QUEUE_LINE +: LINE_BITS];
-      l1_req_id <= front_word[QUEUE_WRITE] ? '0 : front_word[QUEUE_SLOT +: SLOT_BITS];
-      output_last <= front_word[QUEUE_LAST];
-      output_entry <= front_word[QUEUE_SLOT +: ENTRY_BITS];
+    end else if (send) begin
+      l1_req_write <= assembly_write;
+      l1_req_addr <= assembly_line;
+      l1_req_id <= assembly_write ? '0 : assembly_slot;
+      output_last <= assembly_last;
+      output_entry <= assembly_slot[ENTRY_BITS-1:0];
     end
   end
 
@@ -176,6 +223,6 @@ module lsu_req_queue
   assign store_done = accepted && l1_req_write && output_last;
   assign store_done_entry = output_entry;
 
-  assign busy = stored != '0 || read_pending || front_valid || l1_req_valid;
+  assign busy = stored != '0 || read_pending || front_valid || assembly_valid || l1_req_valid;
 
 endmodule

@@ -21,6 +21,10 @@ module lsu_return
   // Reads
   input  logic [SLOTS-1:0]              slot_valid,
   input  logic [1:0]                    fill_bank,
+  input  logic                          claim_valid,
+  input  logic [SLOT_BITS-1:0]          claim_index,
+  input  logic                          fill,
+  input  logic [SLOT_BITS-1:0]          fill_slot,
   output logic                          read_pick,
   output logic [SLOT_BITS-1:0]          read_slot,
 
@@ -105,6 +109,9 @@ module lsu_return
   // Candidate, read pipeline and read register queue
   logic                                 candidate_valid;
   logic [SLOT_BITS-1:0]                 candidate_slot;
+  logic                                 candidate_filled;
+  logic                                 slot_filled;
+  logic                                 candidate_slot_filled;
   read_t                                candidate;
   read_t                                formed;
   logic                                 candidate_go;
@@ -224,10 +231,38 @@ module lsu_return
     end
   end
 
+  // Follow the candidate's slot bit
+  // The flag equals the line buffer's valid bit of the candidate's slot,
+  // updated by the same claim and fill, so the pick needs no 128-way select.
+  always_comb begin
+    slot_filled = slot_valid[slot];
+    if (fill && fill_slot == slot) begin
+      slot_filled = 1'b1;
+    end
+    if (claim_valid && claim_index == slot) begin
+      slot_filled = 1'b0;
+    end
+    candidate_slot_filled = candidate_filled;
+    if (fill && fill_slot == candidate_slot) begin
+      candidate_slot_filled = 1'b1;
+    end
+    if (claim_valid && claim_index == candidate_slot) begin
+      candidate_slot_filled = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      candidate_filled <= slot_filled;
+    end else begin
+      candidate_filled <= candidate_slot_filled;
+    end
+  end
+
   // Pick the candidate
   // A read needs a filled slot and a bank that no fill takes. No pick is made
   // while the read register holds, so the skid registers always have room.
-  assign candidate_go = candidate_valid && !hold && (candidate.token || (slot_valid[candidate_slot] && !fill_bank[candidate_slot[0]]));
+  assign candidate_go = candidate_valid && !hold && (candidate.token || (candidate_filled && !fill_bank[candidate_slot[0]]));
   assign read_pick = candidate_go && !candidate.token;
   assign read_slot = candidate_slot;
 
@@ -285,12 +320,16 @@ module lsu_return
   assign write_position = pop ? count - 2'd1 : count;
   assign capture_bank = macro_read.bank;
 
+  // Choose what each place loads
+  // A place that loads takes the new read exactly when no older read sits
+  // behind it, which the count alone tells. The pick then drives only the
+  // gate enables, not the select in front of every line bit.
   always_comb begin
     for (int position = 0; position < 3; position++) begin
       hold_load[position] = (pop && 2'(position + 1) < count) || (push && write_position == 2'(position));
     end
     for (int position = 0; position < 2; position++) begin
-      hold_new[position] = push && write_position == 2'(position);
+      hold_new[position] = count <= 2'(position + 1);
     end
   end
 

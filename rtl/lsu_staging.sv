@@ -9,9 +9,10 @@ module lsu_staging
   input  logic                          core_reset,
   input  logic                          test_enable,
 
-  // Store booking at the end of stage 1
+  // Store booking at the end of stage 1, applied a cycle later
   output logic                          store_book_ok,
   output logic [ENTRY_BITS-1:0]         store_book_entry,
+  input  logic                          store_waiting,
   input  logic                          store_book,
 
   // Load booking at the read register
@@ -62,6 +63,7 @@ module lsu_staging
 
   logic [ENTRIES-1:0]                   booked;
   logic [ENTRIES-1:0]                   store_held;
+  logic [ENTRIES-1:0]                   pending;
   logic [ENTRIES-1:0]                   free;
   logic [ENTRIES-1:0]                   lower_free;
   logic [ENTRIES-1:0]                   upper_free;
@@ -71,6 +73,7 @@ module lsu_staging
   logic [ENTRIES-1:0]                   highest_free;
   logic [2:0]                           free_count;
   logic [2:0]                           store_count;
+  logic                                 store_write;
   logic [31:0]                          data [ENTRIES][LANES];
   logic [3:0]                           word [ENTRIES][LANES];
   logic [3:0]                           enable [ENTRIES][LANES];
@@ -80,14 +83,15 @@ module lsu_staging
 
   // Find free entries
   // A load takes the lowest free entry and a store the highest, so both can
-  // book in one cycle whenever two are free.
+  // book in one cycle whenever two are free. A store booked in the previous
+  // cycle is not in the booked bits yet, so it counts as booked and held.
   always_comb begin
-    free = ~booked;
+    free = ~booked & ~pending;
     free_count = '0;
     store_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       free_count = free_count + 3'(free[entry]);
-      store_count = store_count + 3'(store_held[entry]);
+      store_count = store_count + 3'(store_held[entry] | pending[entry]);
     end
     lower_seen = 1'b0;
     upper_seen = 1'b0;
@@ -117,6 +121,26 @@ module lsu_staging
   assign load_book_ok = free_count != 3'd0;
   assign store_book_ok = store_count < 3'(STORE_ENTRY_LIMIT) && (free_count >= 3'd2 || (free_count == 3'd1 && !load_book_request));
 
+  // Write a waiting store's data ahead of its booking
+  // Port B writes the entry that the store would book in every cycle that it
+  // waits, so the data write does not wait for the stall chain from stage 3.
+  // The entry is free and no load books it in the same cycle, so the early
+  // writes touch nothing in use, and the last one is made as the store books.
+  assign store_write = store_waiting && store_book_ok;
+
+  // Hold a store's booking for one cycle
+  // The booking comes at the end of the stall chain from stage 3, so it only
+  // loads this flop, and the entry state takes it from here a cycle later.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pending <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        pending[entry] <= store_book && store_book_entry == ENTRY_BITS'(entry);
+      end
+    end
+  end
+
   // Track the entry state
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -129,7 +153,7 @@ module lsu_staging
         if (load_book && load_book_entry == ENTRY_BITS'(entry)) begin
           booked[entry] <= 1'b1;
           entry_complete[entry] <= 1'b0;
-        end else if (store_book && store_book_entry == ENTRY_BITS'(entry)) begin
+        end else if (pending[entry]) begin
           booked[entry] <= 1'b1;
           store_held[entry] <= 1'b1;
           entry_done[entry] <= 1'b0;
@@ -150,7 +174,7 @@ module lsu_staging
   // Gate each entry by groups of four lanes
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      assign group_load[entry][group] = (write_a && write_a_entry == ENTRY_BITS'(entry) && |write_a_lanes[group*4 +: 4]) || (store_book && store_book_entry == ENTRY_BITS'(entry)) || (place_write && place_entry == ENTRY_BITS'(entry));
+      assign group_load[entry][group] = (write_a && write_a_entry == ENTRY_BITS'(entry) && |write_a_lanes[group*4 +: 4]) || (store_write && store_book_entry == ENTRY_BITS'(entry)) || (place_write && place_entry == ENTRY_BITS'(entry));
 
       lsu_clock_gate u_gate (
         .clk         (clk),
@@ -173,7 +197,7 @@ module lsu_staging
       // recirculate their value.
       always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-          take_b[lane] = store_book && store_book_entry == ENTRY_BITS'(entry);
+          take_b[lane] = store_write && store_book_entry == ENTRY_BITS'(entry);
           take_a[lane] = write_a && write_a_entry == ENTRY_BITS'(entry) && write_a_lanes[group*4+lane] && !take_b[lane];
           keep[lane] = !take_a[lane] && !take_b[lane];
         end

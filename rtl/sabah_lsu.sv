@@ -82,6 +82,7 @@ module sabah_lsu #(
   logic [32*LANES-1:0]                  main_data;
   logic                                 agu_ready;
   logic                                 agu_load;
+  logic                                 store_waiting;
   logic                                 issue_accepted;
   logic                                 issue_busy;
 
@@ -146,6 +147,10 @@ module sabah_lsu #(
   // Return sequencer and line buffer
   logic [127:0]                         slot_valid;
   logic [1:0]                           fill_bank;
+  logic                                 claim_valid;
+  logic [6:0]                           claim_index;
+  logic                                 fill;
+  logic [6:0]                           fill_slot;
   logic                                 read_pick;
   logic [6:0]                           read_slot;
   logic                                 capture_bank;
@@ -200,9 +205,9 @@ module sabah_lsu #(
   logic                                 writeback_busy;
 
   // Request path
-  logic                                 advance;
-  logic                                 front_valid;
   logic [63:0]                          front_word;
+  logic                                 assemble;
+  logic                                 send;
   logic                                 request_accepted;
   logic                                 queue_busy;
 
@@ -279,6 +284,7 @@ module sabah_lsu #(
     .agu_ready     (agu_ready),
     .store_book_ok (store_book_ok),
     .agu_load      (agu_load),
+    .store_waiting (store_waiting),
     .accepted      (issue_accepted),
     .busy          (issue_busy)
   );
@@ -334,6 +340,7 @@ module sabah_lsu #(
   ) u_alloc (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .test_enable         (scan_en),
     .cfg_reuse           (cfg_reuse),
     .sort_valid          (sort_valid),
     .sort_ready          (sort_ready),
@@ -419,6 +426,10 @@ module sabah_lsu #(
     .tail_bound          (tail_bound),
     .slot_valid          (slot_valid),
     .fill_bank           (fill_bank),
+    .claim_valid         (claim_valid),
+    .claim_index         (claim_index),
+    .fill                (fill),
+    .fill_slot           (fill_slot),
     .read_pick           (read_pick),
     .read_slot           (read_slot),
     .capture_bank        (capture_bank),
@@ -463,6 +474,10 @@ module sabah_lsu #(
     .read_slot        (read_slot),
     .slot_valid       (slot_valid),
     .fill_bank        (fill_bank),
+    .claim_valid      (claim_valid),
+    .claim_index      (claim_index),
+    .fill             (fill),
+    .fill_slot        (fill_slot),
     .capture_bank     (capture_bank),
     .hold_load        (hold_load),
     .hold_new         (hold_new),
@@ -491,6 +506,7 @@ module sabah_lsu #(
     .test_enable       (scan_en),
     .store_book_ok     (store_book_ok),
     .store_book_entry  (store_book_entry),
+    .store_waiting     (store_waiting),
     .store_book        (agu_load && main_op[lsu_pkg::OP_STORE]),
     .load_book_request (load_book_request),
     .load_book_ok      (load_book_ok),
@@ -563,9 +579,9 @@ module sabah_lsu #(
     .queue_ready      (queue_ready),
     .queue_push       (queue_push),
     .queue_word       (queue_word),
-    .advance          (advance),
-    .front_valid      (front_valid),
     .front_word       (front_word),
+    .assemble         (assemble),
+    .send             (send),
     .l1_req_valid     (l1_req_valid),
     .l1_req_ready     (l1_req_ready),
     .l1_req_write     (l1_req_write),
@@ -587,9 +603,9 @@ module sabah_lsu #(
     .main_size         (main_op[1:0]),
     .main_data         (main_data),
     .write_b_data      (write_b_data),
-    .advance           (advance),
-    .front_valid       (front_valid),
     .front_word        (front_word),
+    .assemble          (assemble),
+    .send              (send),
     .place_read_entry  (place_read_entry),
     .place_read_word   (place_read_word),
     .place_read_enable (place_read_enable),
