@@ -411,7 +411,8 @@ COMMAND.capture to take a new snapshot. STATUS.snapshot_busy is 1 from that
 write until the snapshot has arrived. Write 1 to COMMAND.clear to clear the
 counters in the core; a snapshot captured after the clear has been taken in
 the core reads zero plus the events since. While the core is in reset, the
-counter registers read zero. A line that a load needs is counted either in
+counter registers read zero, and so does a snapshot whose capture meets a core
+reset on its way. A line that a load needs is counted either in
 L1_REQUESTS, as one read, or in REUSE_HITS.
 
 Scan
@@ -420,7 +421,9 @@ Scan
 ``scan_en`` at 1 shifts the 16 chains, from ``scan_in[n]`` to ``scan_out[n]``,
 at up to 100 MHz on both clocks. Each chain holds flops of one clock domain.
 The synchronizers are not in any chain. ``scan_en`` also enables every clock
-gate. Hold ``scan_en`` at 0 in functional mode.
+gate. Hold ``scan_en`` at 0 in functional mode. ``scan_out[n]`` shows the
+last flop of chain n, which may hold data that no reset clears, so it is
+defined only while ``scan_en`` is high and after a shift has filled it.
 
 Throughput and latency
 ----------------------
