@@ -1,0 +1,25 @@
+# Clock and layout reports of a routed run
+
+REPORT_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+REPORT_PARASITICS ?= $(wildcard $(basename $(REPORT_DATABASE)).spef)
+REPORT_FOLDER = $(CURDIR)/build/reports
+
+.PHONY: clock-report layout-report report-bad
+
+# Measure insertion delay and skew at SS
+# Without a SPEF beside the database the script extracts the routed wires.
+clock-report:
+	@mkdir -p $(REPORT_FOLDER)
+	REPORT_ODB=$(REPORT_DATABASE) REPORT_SPEF='$(REPORT_PARASITICS)' REPORT_OUT=$(REPORT_FOLDER)/clock_report.rpt \
+	  openroad -no_init -threads 4 -exit scripts/clock_report.tcl
+
+# Count SLVT cells, judge the staging fence and the utilization
+layout-report:
+	@mkdir -p $(REPORT_FOLDER)
+	REPORT_ODB=$(REPORT_DATABASE) REPORT_OUT=$(REPORT_FOLDER)/layout_report.rpt \
+	  openroad -no_init -threads 4 -exit scripts/layout_report.tcl
+
+# Show both reports failing on broken copies of the same run
+report-bad:
+	REPORT_ODB=$(REPORT_DATABASE) REPORT_SPEF='$(REPORT_PARASITICS)' REPORT_WORK=$(REPORT_FOLDER)/bad \
+	  tests/report_bad.sh
