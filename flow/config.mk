@@ -88,3 +88,34 @@ export SCAN_EXCLUDE_MODULES = lsu_sync
 # The flow's parasitics and corners are not sign-off's, so hold is repaired
 # to 20 ps.
 export HOLD_SLACK_MARGIN = 20
+
+# Build the clock trees
+# Timing is repaired in the project's own hook, after the SRAM clock pins are
+# hung on the register tree and the SDC is read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export FENCE_RELEASE_TCL = $(PROJECT_DIR)/flow/fence_release.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# Cluster widely and drive hard
+# With the stock clusters and BUFx4 to BUFx12, clk reached its sinks at SS in
+# 338 to 492 ps (393 mean). Clusters of 30 sinks within 60 um and BUFx12 to
+# BUFx24 gave 318 to 388 ps (348 mean) on the same placement.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 60 -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Route on M1 to M7
+# The supply mesh takes M8 and M9. The fence is released for the repairs of
+# global routing and built again after them.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
+
+# Go on to detailed routing with a few overflows left
+# The remaining overflows are single tracks at SRAM and port pins, which the
+# detailed router resolves. Its own check then judges the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_GLOBAL_ROUTE_TCL = $(FENCE_TCL)
+
+# Give the supply layers a resistance for the final drop analysis
+export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)

@@ -1,4 +1,4 @@
-# Implementation flow through placement
+# Implementation flow
 
 FLOW_VARIANT ?= base
 FLOW_WORK ?= $(CURDIR)/build/flow
@@ -6,6 +6,7 @@ FLOW_THREADS = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_KEYS = $(FLOW_STAMPS)/keys
+FLOW_LATER = cts grt route final
 
 # Keep cells out of mapping and repair
 # The platform overwrites DONT_USE_CELLS from the design's configuration, so
@@ -36,13 +37,17 @@ for line in open(values_file):
     match = re.match(r"\s*(\w+)=(.*)$$", line.rstrip("\n"))
     if match:
         values[match.group(1)] = match.group(2)
-volatile = re.compile(r"^(RESULTS_|LOG_DIR|OBJECTS_DIR|REPORTS_DIR|WORK_HOME|NUM_CORES|ISSUE_|UNSET_|COMMAND_LINE|KLAYOUT|GDS_FINAL|GDS_MERGED|TIME_|MAKE|DESIGN_CONFIG|FLOW_VARIANT)")
+volatile = re.compile(r"^(RESULTS_|LOG_DIR|OBJECTS_DIR|REPORTS_DIR|WORK_HOME|NUM_CORES|ISSUE_|UNSET_|COMMAND_LINE|KLAYOUT|GDS_FINAL|GDS_MERGED|TIME_|MAKE|DESIGN_CONFIG|FLOW_VARIANT|YOSYS_DEPENDENCIES|SDC_FILE_CLOCK_PERIOD)")
 detail = re.compile(r"(RESIZE|DETAIL_PLACE|DETAIL_PLACEMENT|DPO|SETUP_|TNS_|SKIP_|MAX_REPAIR|CAP_MARGIN|SLEW_MARGIN|EARLY_SIZING|MATCH_CELL|BUFFER)")
 synthesis = {"DESIGN_NAME", "PLATFORM", "CORNER", "LIB_FILES", "ADDITIONAL_LIBS", "SYNTH_SCRIPT", "DFF_LIB_FILE", "DFF_MAP_FILE"}
 stitching = {"SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_BUFFER"}
+own = {"FLOW_SDC": "cts", "FENCE_RELEASE_TCL": "cts"}
+later = ["cts", "grt", "route", "final"]
 def stage(name):
     if name == "SDC_FILE":
         return "synth"
+    if name in own:
+        return own[name]
     if name in stitching:
         return "place"
     stages = known.get(name, {}).get("stages", [])
@@ -52,11 +57,14 @@ def stage(name):
         return "floorplan"
     if "place" in stages:
         return "detail" if detail.search(name) else "place"
+    for name in later:
+        if name in stages:
+            return name
     return None
 # Files that the flow writes, such as the clock period that synthesis leaves,
 # appear between runs and must not change a key.
 work = os.path.abspath(values.get("WORK_HOME", os.path.join(project, "build")))
-order = ["yosys", "synth", "floorplan", "place", "detail"]
+order = ["yosys", "synth", "floorplan", "place", "detail"] + later
 digests = {name: hashlib.sha1() for name in order}
 digests["yosys"].update(synth_dont_use.encode())
 for name in sorted(values):
@@ -95,7 +103,7 @@ else \
 fi
 endef
 
-.PHONY: flow-keys synth floorplan global-place place flow-ci early
+.PHONY: flow-keys synth floorplan global-place place cts grt route final flow-ci early
 
 flow-keys:
 	@mkdir -p $(FLOW_STAMPS)
@@ -104,20 +112,36 @@ flow-keys:
 
 # Synthesize, then load the netlist with the SDC
 synth: flow-keys
-	$(call flow_stage,yosys,yosys synth floorplan place detail,$(ORFS_SYNTH) do-yosys-canonicalize do-yosys)
-	$(call flow_stage,synth,synth floorplan place detail,cp $$(sed -n 's/^ *SDC_FILE=//p' $(FLOW_STAMPS)/values) $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS_SYNTH) do-1_synth)
+	$(call flow_stage,yosys,yosys synth floorplan place detail $(FLOW_LATER),$(ORFS_SYNTH) do-yosys-canonicalize do-yosys)
+	$(call flow_stage,synth,synth floorplan place detail $(FLOW_LATER),cp $$(sed -n 's/^ *SDC_FILE=//p' $(FLOW_STAMPS)/values) $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS_SYNTH) do-1_synth)
 
 # Build the floorplan, with scan flops, macros, taps and grid
 floorplan: synth
-	$(call flow_stage,floorplan,floorplan place detail,$(ORFS_PLACE) do-floorplan)
+	$(call flow_stage,floorplan,floorplan place detail $(FLOW_LATER),$(ORFS_PLACE) do-floorplan)
 
 # Place globally and stitch the scan chains
 global-place: floorplan
-	$(call flow_stage,place,place detail,$(ORFS_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call flow_stage,place,place detail $(FLOW_LATER),$(ORFS_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # Repair, place in detail and repair timing
 place: global-place
-	$(call flow_stage,detail,detail,$(ORFS_PLACE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call flow_stage,detail,detail $(FLOW_LATER),$(ORFS_PLACE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Build the clock trees and repair timing on them
+cts: place
+	$(call flow_stage,cts,cts grt route final,$(ORFS_PLACE) do-4_1_cts do-4_cts)
+
+# Route globally, repair and fix antennas
+grt: cts
+	$(call flow_stage,grt,grt route final,$(ORFS_PLACE) do-5_1_grt)
+
+# Route in detail and fill the rows
+route: grt
+	$(call flow_stage,route,route final,$(ORFS_PLACE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Extract, report and stream out
+final: route
+	$(call flow_stage,final,final,$(ORFS_PLACE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed)
 
 # Check the globally placed design as CI does
 flow-ci: global-place
