@@ -948,6 +948,44 @@ neighbours the drop stays under 1%. The drop must be analysed again once
 the clock tree is built, and the clock gates' neighbourhood is the first
 place to look if it misses.
 
+Clock trees
+~~~~~~~~~~~
+
+The flow's tree builder builds both trees after placement
+(``flow/cts_prepare.tcl`` and ``flow/cts_repair.tcl``). It clusters up to 30
+sinks within 60 um under one leaf buffer and uses only BUFx12, BUFx16f and
+BUFx24, in LVT, so a tree of 10,000 sinks has seven levels. Clock wires are
+estimated on M5 and routed on M4 to M7, and the builder gives the root nets
+a double-spaced rule.
+
+The 34 clock gates of ``clk`` stay where the placer put them, beside the
+registers that they drive. The builder takes the gates as sinks of a tree of
+their own, builds a tree below each gate, and balances the gated branches
+against the register tree with delay buffers ahead of the shorter ones. Gates
+at the trunk taps, as first planned, were not tried (see
+``runs/route1_clock_tree.rst``).
+
+The SRAM clock pins are taken off the net before the tree is built, because
+the builder would give the macros a tree of their own, well ahead of their
+flops. Once the tree stands, each SRAM gets a buffer of its own beside its
+clock pins, fed from the net that drives the nearest leaf buffer of its
+former clock, so it is clocked at the level of the flops around it. The SDC
+is then read again with propagated clocks, since the port budgets count from
+the mean arrival of the built tree, and setup and hold are repaired at both
+corners, hold with a margin of 20 ps.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, below the supply
+mesh. Global routing takes 15% off the capacity of every layer instead of
+the platform's 25%, because 25% and 20% left single overflows on M4 at the
+SRAM pin edges and the L1 response pins while the layers averaged under 40%.
+The fence is released before each legalization that the flow runs without a
+hook, so that new buffers can stay beside the staging cells that they drive,
+and built again afterwards with the buffers inside it as members. Hold is
+repaired to 0 ps on global-route parasitics. ASAP7 has no antenna rules.
+
 Layout check
 ~~~~~~~~~~~~
 

@@ -119,3 +119,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FENCE_TCL)
 
 # Give the supply layers a resistance for the final drop analysis
 export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)
+
+# Repair the routed design
+# The ECO stage times the routed design on extracted parasitics, repairs what
+# the flow's estimates left, puts stray staging cells back into the fence and
+# routes the touched nets again.
+export ECO_TCL = $(PROJECT_DIR)/flow/eco.tcl
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5

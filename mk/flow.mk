@@ -6,7 +6,9 @@ FLOW_THREADS = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_KEYS = $(FLOW_STAMPS)/keys
-FLOW_LATER = cts grt route final
+FLOW_LATER = cts grt route final eco
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(ECO_VARIANT)
 
 # Keep cells out of mapping and repair
 # The platform overwrites DONT_USE_CELLS from the design's configuration, so
@@ -41,8 +43,8 @@ volatile = re.compile(r"^(RESULTS_|LOG_DIR|OBJECTS_DIR|REPORTS_DIR|WORK_HOME|NUM
 detail = re.compile(r"(RESIZE|DETAIL_PLACE|DETAIL_PLACEMENT|DPO|SETUP_|TNS_|SKIP_|MAX_REPAIR|CAP_MARGIN|SLEW_MARGIN|EARLY_SIZING|MATCH_CELL|BUFFER)")
 synthesis = {"DESIGN_NAME", "PLATFORM", "CORNER", "LIB_FILES", "ADDITIONAL_LIBS", "SYNTH_SCRIPT", "DFF_LIB_FILE", "DFF_MAP_FILE"}
 stitching = {"SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_BUFFER"}
-own = {"FLOW_SDC": "cts", "FENCE_RELEASE_TCL": "cts"}
-later = ["cts", "grt", "route", "final"]
+own = {"FLOW_SDC": "cts", "FENCE_RELEASE_TCL": "cts", "ECO_TCL": "eco", "ECO_SETUP_MARGIN": "eco", "ECO_HOLD_MARGIN": "eco"}
+later = ["cts", "grt", "route", "final", "eco"]
 def stage(name):
     if name == "SDC_FILE":
         return "synth"
@@ -103,7 +105,7 @@ else \
 fi
 endef
 
-.PHONY: flow-keys synth floorplan global-place place cts grt route final flow-ci early
+.PHONY: flow-keys synth floorplan global-place place cts grt route final eco flow-ci early
 
 flow-keys:
 	@mkdir -p $(FLOW_STAMPS)
@@ -129,19 +131,26 @@ place: global-place
 
 # Build the clock trees and repair timing on them
 cts: place
-	$(call flow_stage,cts,cts grt route final,$(ORFS_PLACE) do-4_1_cts do-4_cts)
+	$(call flow_stage,cts,cts grt route final eco,$(ORFS_PLACE) do-4_1_cts do-4_cts)
 
 # Route globally, repair and fix antennas
 grt: cts
-	$(call flow_stage,grt,grt route final,$(ORFS_PLACE) do-5_1_grt)
+	$(call flow_stage,grt,grt route final eco,$(ORFS_PLACE) do-5_1_grt)
 
 # Route in detail and fill the rows
 route: grt
-	$(call flow_stage,route,route final,$(ORFS_PLACE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,route final eco,$(ORFS_PLACE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Extract, report and stream out
 final: route
-	$(call flow_stage,final,final,$(ORFS_PLACE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed)
+	$(call flow_stage,final,final eco,$(ORFS_PLACE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed)
+
+# Repair the routed design and stream it again
+# The ECO runs in a flow variant of its own, which starts from copies of the
+# routed results, so the flow's final database stays as it was.
+ORFS_ECO = $(ORFS_PLACE) FLOW_VARIANT=$(ECO_VARIANT)
+eco: final
+	$(call flow_stage,eco,eco,rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/sabah_lsu/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/sabah_lsu/$(ECO_VARIANT) && mkdir -p $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT) && cp -r $(FLOW_WORK)/objects/asap7/sabah_lsu/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT)/ && cp $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v) $(ECO_RESULTS)/ && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco && $(ORFS_ECO) do-6_final.sdc do-6_report do-gds)
 
 # Check the globally placed design as CI does
 flow-ci: global-place

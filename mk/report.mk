@@ -1,6 +1,6 @@
 # Clock and layout reports of a routed run
 
-REPORT_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+REPORT_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 REPORT_PARASITICS ?= $(wildcard $(basename $(REPORT_DATABASE)).spef)
 REPORT_FOLDER = $(CURDIR)/build/reports
 

@@ -18,7 +18,7 @@ test:
 	test $$failed -eq 0
 
 SIGNOFF_CONFIG = signoff/sabah_lsu.toml
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8

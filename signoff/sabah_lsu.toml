@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/sabah_lsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sabah_lsu/base/6_final.odb"
-gds = "build/flow/results/asap7/sabah_lsu/base/6_final.gds"
+odb = "build/flow/results/asap7/sabah_lsu/base_eco/6_final.odb"
+gds = "build/flow/results/asap7/sabah_lsu/base_eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -21,6 +21,17 @@ sdc = ["constraints/sabah_lsu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sabah_lsu_shift.sdc"]
+
+# Bus bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite's htrans[0] tells SEQ from NONSEQ, and the slave treats both alike, so only htrans[1] is read"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable registers, CTRL and COMMAND, have two bits each, in bits 1 and 0, and writes to the read-only registers are ignored"
 
 # Scan
 [[inserted]]

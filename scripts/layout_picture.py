@@ -1,0 +1,33 @@
+# Layout picture of a streamed design
+#
+# Run with KLayout in batch mode:
+#   klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd out=PNG [-rd width=1600]
+# The picture is drawn with the platform's layer colours, every level of the
+# hierarchy shown, and written as a PNG.
+
+import os
+import sys
+
+import pya
+
+gds = globals().get("gds")
+out = globals().get("out")
+width = int(globals().get("width", "1600"))
+if not gds or not out:
+    print("layout_picture: FAIL, give -rd gds=FILE and -rd out=FILE")
+    sys.exit(1)
+if not os.path.isfile(gds):
+    print(f"layout_picture: FAIL, cannot read {gds}")
+    sys.exit(1)
+
+# Load the layout with the platform's colours
+view = pya.LayoutView()
+view.load_layout(gds, False)
+properties = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/KLayout/asap7.lyp")
+view.load_layer_props(properties)
+view.max_hier()
+view.zoom_fit()
+
+# Write the picture
+view.save_image(out, width, width)
+print(f"layout_picture: wrote {out} from {gds}")
