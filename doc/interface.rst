@@ -15,6 +15,10 @@ macro is built with ``LANES = 8``, the lane count nearest the planned 50,000
 cells at the first synthesis (``runs/synth_lanes.rst``), so a half-warp
 carries eight lanes and a unit-stride warp word load takes four issue cycles.
 
+The RTL is frozen at commit ``dccaf1c``. From there on an RTL change needs a
+reason from a report, a review or a failing test, and its record names that
+reason.
+
 Ports
 -----
 

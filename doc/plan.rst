@@ -986,6 +986,12 @@ hook, so that new buffers can stay beside the staging cells that they drive,
 and built again afterwards with the buffers inside it as members. Hold is
 repaired to 0 ps on global-route parasitics. ASAP7 has no antenna rules.
 
+Detailed routing did not converge on the first full pass. Its rounds took 20
+to 30 minutes each and still left about 6,000 violations after four, mostly on
+M2 and M3 among the hold buffers, so the flow stops it after two rounds
+(``DETAILED_ROUTE_END_ITERATION``) until the cell count and the hold margin
+come down (``runs/route2_first_pass.rst``).
+
 Layout check
 ~~~~~~~~~~~~
 

@@ -1,10 +1,10 @@
 # Clock and layout reports of a routed run
 
-REPORT_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+REPORT_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
 REPORT_PARASITICS ?= $(wildcard $(basename $(REPORT_DATABASE)).spef)
 REPORT_FOLDER = $(CURDIR)/build/reports
 
-.PHONY: clock-report layout-report report-bad
+.PHONY: clock-report layout-report report-bad layout-picture
 
 # Measure insertion delay and skew at SS
 # Without a SPEF beside the database the script extracts the routed wires.
@@ -23,3 +23,10 @@ layout-report:
 report-bad:
 	REPORT_ODB=$(REPORT_DATABASE) REPORT_SPEF='$(REPORT_PARASITICS)' REPORT_WORK=$(REPORT_FOLDER)/bad \
 	  tests/report_bad.sh
+
+# Draw the streamed layout
+LAYOUT_GDS ?= $(FLOW_RESULTS)/6_final.gds
+LAYOUT_PICTURE ?= $(REPORT_FOLDER)/layout.png
+layout-picture:
+	@mkdir -p $(REPORT_FOLDER)
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(LAYOUT_GDS) -rd out=$(LAYOUT_PICTURE)

@@ -9,7 +9,7 @@ SIGNOFF_STEPS = signoff-run clock-report layout-report scan-shift four-state
 
 .PHONY: signoff signoff-run
 
-signoff: eco
+signoff: final
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -20,5 +20,5 @@ signoff: eco
 	test $$failed -eq 0
 
 # Judge the routed design in every mode and corner
-signoff-run: eco
+signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS)

@@ -53,3 +53,24 @@ cases then fail the check as intended.
      - 5 min
    * - ``check-layout-bad``
      - 2 min
+
+Clean clone with coverage
+-------------------------
+
+``.ci/run`` was run again in a fresh clone of commit ``fb47b70``, with an
+empty ``HOME``, while a detailed routing run held 8 other cores. The function
+step now includes coverage.
+
+.. code-block:: text
+
+   == test-function passed
+   == flow-ci passed
+   == early passed
+   == check-layout passed
+   == check-layout-bad passed
+   test: 5 passed, 0 failed
+
+   real	19m38.741s
+
+Global placement took 9.3 minutes, against 14 before the RTL of ``dccaf1c``,
+which brings the whole run under its 20-minute aim.

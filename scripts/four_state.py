@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 def main():
     parser = argparse.ArgumentParser(description="Reset a gate netlist from an unknown start and look for unknown control outputs.")
-    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/results/asap7/sabah_lsu/base_eco/6_final.v"))
+    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/results/asap7/sabah_lsu/base/6_final.v"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/gate/four_state"))
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
     arguments = parser.parse_args()

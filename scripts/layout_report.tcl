@@ -1,34 +1,7 @@
 # SLVT share, staging fence and utilization
 
-set ::report_passed 0
-set ::report_failed 0
-set ::report_channel ""
-
-# Print one line, and copy it to the report file
-proc report_line {text} {
-  puts $text
-  if {$::report_channel ne ""} {
-    puts $::report_channel $text
-  }
-}
-
-# Print one judged item and count it
-proc report_item {ok name figure} {
-  if {$ok} {
-    incr ::report_passed
-    report_line [format "PASS  %-24s %s" $name $figure]
-  } else {
-    incr ::report_failed
-    report_line [format "FAIL  %-24s %s" $name $figure]
-  }
-}
-
-proc report_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] report_lib.tcl]
+set ::report_width 24
 
 proc report_um {dbu} {
   return [expr {double($dbu) / $::report_dbu}]

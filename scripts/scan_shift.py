@@ -15,7 +15,7 @@ CHAINS = 16
 
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a gate netlist.")
-    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/results/asap7/sabah_lsu/base_eco/6_final.v"))
+    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/flow/results/asap7/sabah_lsu/base/6_final.v"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/gate/scan_shift"))
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the simulation")
     arguments = parser.parse_args()

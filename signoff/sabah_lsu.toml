@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/sabah_lsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sabah_lsu/base_eco/6_final.odb"
-gds = "build/flow/results/asap7/sabah_lsu/base_eco/6_final.gds"
+odb = "build/flow/results/asap7/sabah_lsu/base/6_final.odb"
+gds = "build/flow/results/asap7/sabah_lsu/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
