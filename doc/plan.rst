@@ -988,9 +988,9 @@ repaired to 0 ps on global-route parasitics. ASAP7 has no antenna rules.
 
 Detailed routing did not converge on the first full pass. Its rounds took 20
 to 30 minutes each and still left about 6,000 violations after four, mostly on
-M2 and M3 among the hold buffers, so the flow stops it after two rounds
-(``DETAILED_ROUTE_END_ITERATION``) until the cell count and the hold margin
-come down (``runs/route2_first_pass.rst``).
+M2 and M3 among the hold buffers, so the flow stops it after three rounds
+(``DETAILED_ROUTE_END_ITERATION = 2``, rounds 0 to 2) until the cell count
+and the hold margin come down (``runs/route2_first_pass.rst``).
 
 Layout check
 ~~~~~~~~~~~~

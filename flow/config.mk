@@ -116,12 +116,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
 # detailed router resolves. Its own check then judges the result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Stop detailed routing after two rounds
+# Stop detailed routing after three rounds
 # On this database the rounds took 26, 30, 23 and 20 minutes and left 42,831,
 # 11,807, 11,250 and about 6,000 violations, far from converging within a
-# working session. The first full pass therefore streams the design after two
-# rounds and lets the sign-off checks list what remains.
+# working session. The first full pass therefore streams the design after
+# rounds 0 to 2 (the router counts the end round in) and lets the sign-off
+# checks list what remains.
 export DETAILED_ROUTE_END_ITERATION = 2
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/fill_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FENCE_TCL)
 
 # Give the supply layers a resistance for the final drop analysis
