@@ -28,6 +28,19 @@ view.load_layer_props(properties)
 view.max_hier()
 view.zoom_fit()
 
+# Show the routing layers only
+# The M8 and M9 mesh and the cell outlines cover the whole die and hide the
+# signal wires, so only M1 to M7 and their vias are drawn.
+shown = {19, 20, 21, 25, 30, 34, 40, 44, 50, 54, 60, 64, 70}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties_node = layer.current()
+    source = properties_node.source
+    number = properties_node.source_layer
+    properties_node.visible = number in shown and properties_node.source_datatype == 0
+    view.set_layer_properties(layer, properties_node)
+    layer.next()
+
 # Write the picture
 view.save_image(out, width, width)
 print(f"layout_picture: wrote {out} from {gds}")

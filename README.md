@@ -11,52 +11,80 @@ counters sit on a 400 MHz AHB-Lite port. The macro holds five
 `fakeram7_64x256` SRAMs (line buffer and lane map) and one
 `fakeregfile_128x64` (L1 request queue), and is built with `LANES = 8`.
 
-![placed layout, coloured by unit, run place3](runs/place3.png)
+![routed layout, M1 to M7, run route2](runs/route2.png)
 
 ## Status
 
-The design is placed at 1.0 GHz with timing met at the slow corner, and is
-**not signed off**: the clock tree, routing, GDS and the full `signoff run`
-are not done yet. Figures below come from commit 47b5168 (RTL of commit
-d12b4fe), from the runs named in the last column. `runs/runs.csv` has every
-run and `runs/*.rst` their records.
+The design has been taken through the whole flow once, from the RTL to a
+streamed GDS, and through the whole sign-off, and is **not signed off**. This
+first full pass stops detailed routing after three rounds, so the layout still
+has routing violations, and every miss of the sign-off stands in
+`signoff/pending` with its figure. Figures below come from commit 889bd20 (RTL
+of commit dccaf1c, frozen), from the runs named in the last column.
+`runs/runs.csv` has every run and `runs/*.rst` their records; `route2` is
+recorded in `runs/route2_first_pass.rst`.
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS within 50 ps at placement, 0 at sign-off | WNS +0.55 ps, TNS 0 (ideal clocks, after detailed placement and repair) | place3 | placement met; sign-off open |
-| fabric clock `hclk` | 2,500 ps | inside the place3 figure above | place3 | placement met; sign-off open |
-| hold, FF, 10 ps uncertainty | 0 ps | -16.5 ps at the SRAM inputs with ideal clocks, before hold repair | place3 | open (repair after the clock tree) |
-| insertion delay and skew of `clk` and `hclk` | 350 ps and 80 ps | no clock tree yet | | open |
-| port budgets from the mean clock arrival, drivers and loads | locked limits | SDC held to them by `signoff run --early`: lock, sdc, constrained, exceptions pass | place3 | constraints pass; slack open |
+| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS 0 at sign-off | WNS -29.0 ps, 45 of 21,946 endpoints (return network into the staging file) | route2, `signoff run` | open |
+| fabric clock `hclk` | 2,500 ps | inside the figure above | route2, `signoff run` | open with `clk` |
+| hold, every mode at TT and FF | 0 ps | -11.0 ps at FF, 190 endpoints, scan inputs from `scan_in[0]` | route2, `signoff run` | open |
+| insertion delay and skew of `clk` at SS (routed, SPEF) | 350 ps and 80 ps | 305.8 to 389.2 ps, skew 83.4 ps; the latest sinks are two line buffer SRAMs | route2, `make clock-report` | open |
+| insertion delay and skew of `hclk` at SS | 350 ps and 80 ps | 108.8 ps, skew 5.9 ps | route2, `make clock-report` | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 218 pins over the slew limit at SS, worst 0.53 ns on `scan_en` loads (limit 0.32 ns) | route2, `signoff run` | open |
+| routing on M1 to M7, supply on M8 and M9, no open or short | locked limits | layers kept; three router rounds left 11,250 violations, the routing check finds 1,858 shorts and LVS tracing 509 | route2, `signoff run` | open |
+| static IR drop per rail at 2 mW per SRAM | 3% | VDD 2.10% (14.7 mV), VSS 1.06% (7.4 mV), fed at the M9 pins | route2, `signoff run` | met |
+| SLVT share of cells | at most 35% | 143 of 89,586 cells (0.16%) | route2, `make layout-report` | met |
+| staging fence | every staging cell inside the 29.97 x 92.07 um box | 10,593 of 10,613 inside; 20 repair buffers from global routing lie outside | route2, `make layout-report` | open |
+| utilization with macros | 52% at the start, at most 70% routed | 52.0% at floorplan, 59.1% routed | route2, `make layout-report` | met |
+| scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,317 flops, shift through every chain passes on the final netlist | route2, `make scan-shift` | met |
+| control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | route2, `make four-state` | met |
 | issue rate on unit-stride word loads held in the window | at least 0.98 of `LANES` per cycle | 8.0 of 8 lanes per cycle (1.0) | bench `test=workload` | met |
 | hit latency of a buffered unit-stride load | at most 12 cycles | 10 cycles | bench `test=latency` | met |
-| cells | planned 50,000, ceiling 100,000 | 66,998 at synthesis (116,015 at 16 lanes), 67,444 placed | synth8, place3 | `LANES` set to 8, the count nearest 50,000 |
-| start utilization with macros | 52% | 52.0% at floorplan, 52.9% after repair, core 179.98 x 180.09 um | place3 | met |
-| pins by side, macro orientation and keep-outs, fence, chains, routing layers | plan's floorplan | `scripts/check_layout.tcl` 23 of 23 items on the globally placed database; staging fence 29.2 x 92.1 um against the east edge | CI clean clone (runs/ci_clean_clone.rst) | met at placement |
-| SLVT share of cells | at most 35% | 24 cells (0.04%) | place3 | met at placement |
-| signals on M1 to M7, supply pins on M9 | locked limits | set in the flow; nothing routed yet | | open |
-| static IR drop per rail at 2 mW per SRAM | 3% | not analysed yet | | open |
-| bench on RTL, mutants | every run passes, 26 of 30 and 14 of 20 | 11 of 11 runs pass; mutants caught 28 of 30 overall and 19 of 20 in control logic | CI function step | met; survivors listed below |
-| coverage, gate simulation, equivalence, crossings, DRC, LVS, power | sign-off checks | not run | | open |
+| cells | planned 50,000, ceiling 100,000 | 66,998 at synthesis, 65,251 placed, 89,586 routed (21,000 clock and hold buffers) | synth8, place4, route2 | met under the ceiling |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; 100% of 953 lines and 332 branches; 29 of 30 and 19 of 20 | CI function step | met |
+| gate simulation, equivalence, crossings, structure, power | sign-off checks | every bench run passes on the synthesized and final netlists from four starts; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | route2, `signoff run` | met |
+| DRC | the kit's deck, no class beyond a stock block's | 168 markers in 8 rules that stock blocks do not break, on 73 of 361 windows | route2, `signoff run` | open |
+| clock pin slew at TT | 60 ps | 72.9 ps on 10 of 10,333 clock pins | route2, `signoff run` | open |
+| RTL against the final netlist | every register proved or simulated equal | 4,855 of 10,238 registers reported different, 195 and 193 unpaired; cause not traced | route2, `signoff run` | open |
 
-Open items that the checks above do not show:
+The design has one level, so timing across levels does not apply.
 
-* Three mutants survive (CI function step). Mutant 93, a stuck bit 20 of a
-  32-bit event counter, needs a million events that no short run reaches.
-  Mutant 18 makes a store that finds exactly one free staging entry wait for
-  a second one; it only delays stores, and the interface promises no rate
-  for mixed store and load streams that a run could measure. Mutant 13
-  leaves one snapshot synchronizer stage unreset, which makes a snapshot
-  request pending over a core reset seen one cycle earlier; no directed run
-  of a capture landing in a core reset has been written yet.
-* The store line assembly and the store booking into the staging file meet
-  timing with under 6 ps of slack at placement (runs/place3_timing_met.rst),
-  with no margin yet for the clock tree's skew.
-* CI took about 30 minutes in a clean clone on this machine
-  (runs/ci_clean_clone.rst), above its 20-minute aim, most of it in global
-  placement (14 minutes).
-* The design has one level, so timing across levels does not apply.
+### RTL freeze
 
+The RTL is frozen at commit dccaf1c (stated in `doc/interface.rst`). From
+there on an RTL change needs a reason from a report, a review or a failing
+test. No routed result so far calls for one. The worst setup miss runs from
+``u_return/rotate_word`` through the rotate network into the staging file,
+where the launching gated branch is clocked 58 ps after the capturing one
+and a few single-strength cells drive 14 to 22 fF; both are layout matters.
+The place4 run met timing with the frozen RTL at 16 ps of margin.
+
+### Open items that the table does not show
+
+* Detailed routing does not converge in a working session: its rounds take 20
+  to 30 minutes on 89,586 cells and 42,831 violations fall only to about
+  6,000 after four. The cell count is the first thing to bring down. Hold was
+  repaired to a 20 ps margin after the clock tree, which added about 20,000
+  buffers, and the SRAMs are clocked up to 50 ps after their flops, which
+  makes their inputs need more.
+* Gates at the trunk taps and a trunk on M6 and M7 with a double rule, as the
+  architecture describes, were not built. The flow's tree builder places its
+  own tree, and seven trials of its settings are in
+  `runs/route1_clock_tree.rst`.
+* Global routing repairs timing with the fence released, which leaves new
+  staging buffers outside it; before fill they leave the fence's group. A
+  repair step of the project's own, with the fence's legalization, would
+  keep them in.
+* The ECO stage (`make eco`, `flow/eco.tcl`) is written and has not run yet.
+* Mutant 14 (one snapshot synchronizer stage unreset) changes only when a
+  snapshot request pending over a core reset is seen, by one cycle, and the
+  interface gives no bound that a test could hold it to. Mutant 94 (bit 20 of
+  the dropped-response counter) needs a million stray responses.
+* The flops-by-unit table in `doc/plan.rst` was written for the RTL before
+  dccaf1c and has not been counted again.
+* The shift mode's port budgets (4 ns on every port) sit in the project's
+  toml, since the locked limits give none for shift.
 
 ## Layout of the repository
 
@@ -68,7 +96,7 @@ Open items that the checks above do not show:
 | `model/` | Murphi models of the L1 messages and the allocation pipeline |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
-| `scripts/`, `tests/` | layout target check and its broken-input test |
+| `scripts/`, `tests/` | layout target check, clock and layout reports, scan shift and four-state simulations, and their broken-input tests |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification (`plan.rst`, `interface.rst`), floorplan, review, model checking |
 | `runs/` | table of runs, run records and layout pictures |
@@ -84,8 +112,12 @@ Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI set: `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the layout target check with its broken-input test |
-| `make place` | synthesis, floorplan, global and detailed placement with repair at SS and FF |
+| `make test` | the CI set, about 20 minutes: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the layout target check with its broken-input test |
+| `make signoff` | the whole flow to GDS (about 4 hours on 8 threads, most of it detailed routing), then `signoff run` and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state` |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage |
+| `make report-bad`, `make gate-bad` | the project's scripts failing on broken inputs |
+| `make layout-picture` | a PNG of the streamed layout |
+| `make eco` | the timing ECO on the routed design (written, not run yet) |
 | `make model` | both Murphi models (outside CI, about 3 minutes); `make model-faults` shows each seeded fault caught |
 
 `build/` holds every product and is never committed. Each flow stage reruns
