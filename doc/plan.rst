@@ -969,7 +969,9 @@ The SRAM clock pins are taken off the net before the tree is built, because
 the builder would give the macros a tree of their own, well ahead of their
 flops. Once the tree stands, each SRAM gets a buffer of its own beside its
 clock pins, fed from the net that drives the nearest leaf buffer of its
-former clock, so it is clocked at the level of the flops around it. The SDC
+former clock, so it is clocked at about the level of the flops around it.
+In route2 the feed still lay up to 47 um from the pins, and the line buffer
+SRAMs came 35 to 50 ps after the mean of the flops. The SDC
 is then read again with propagated clocks, since the port budgets count from
 the mean arrival of the built tree, and setup and hold are repaired at both
 corners, hold with a margin of 20 ps.

@@ -112,8 +112,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
 
 # Go on to detailed routing with a few overflows left
-# The remaining overflows are single tracks at SRAM and port pins, which the
-# detailed router resolves. Its own check then judges the result.
+# At 20% the overflows left were single tracks at SRAM and port pins, which
+# the detailed router can take. At 15% (route2) none were left, and the
+# routing check judges the result either way.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Stop detailed routing after three rounds

@@ -36,10 +36,10 @@ proc cts_leaf_nets { net } {
 
 # Give each SRAM a clock buffer of its own
 # The buffer stands beside the clock pins and is fed from the net that drives
-# the nearest leaf buffer of the former clock, so the SRAM is clocked at the
-# level of the flops around it. Hanging the pins on a leaf net instead put up
-# to 70 um of wire on it, and the SRAMs then came 20 to 90 ps after their
-# flops.
+# the nearest leaf buffer of the former clock, so the SRAM is clocked at about
+# the level of its flops. Hanging the pins on a leaf net instead put up to
+# 70 um of wire on it, and the SRAMs came 20 to 90 ps after their flops. The
+# feed can still lie tens of microns away, which leaves them up to 50 ps late.
 set dbu [$block getDbUnitsPerMicron]
 set macro_pins {}
 foreach entry $::cts_macro_clocks {

@@ -7,16 +7,19 @@ set block [ord::get_db_block]
 # Time with extracted parasitics at both corners
 # ASAP7 has one extraction rule set, so both corners read the same SPEF, as
 # sign-off does.
+proc eco_time { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_time eco_before
 
 # Note every cell and its place
 set before {}
@@ -68,11 +71,4 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Report the result
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_time eco_after

@@ -12,5 +12,5 @@ set_global_routing_layer_adjustment M2-M7 0.15
 # The clock tree step repaired hold to 20 ps on placement parasitics. With
 # that margin here, 5,659 endpoints took one buffer a few iterations at a
 # time on global-route parasitics, which would have taken most of an hour.
-# Hold left after routing is repaired on the routed database.
+# Hold left after routing is for the ECO stage on the routed database.
 set ::env(HOLD_SLACK_MARGIN) 0

@@ -6,7 +6,9 @@ FLOW_THREADS = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_KEYS = $(FLOW_STAMPS)/keys
-FLOW_LATER = cts grt route final eco
+FLOW_STAGES = yosys synth floorplan place detail cts grt route final eco
+# $(call flow_from,STAGE,STAGES): STAGE and the stages after it
+flow_from = $(if $(2),$(if $(filter $(1),$(firstword $(2))),$(2),$(call flow_from,$(1),$(wordlist 2,$(words $(2)),$(2)))))
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(ECO_VARIANT)
 
@@ -32,7 +34,9 @@ ORFS_PLACE = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # files beside it belong to the netlist database, not to Yosys.
 define FLOW_KEY_PROGRAM
 import hashlib, os, re, sys, yaml
-values_file, flow_home, project, synth_dont_use = sys.argv[1:5]
+values_file, flow_home, project, synth_dont_use, order = sys.argv[1:6]
+order = order.split()
+later = order[order.index("detail") + 1:]
 known = yaml.safe_load(open(os.path.join(flow_home, "scripts", "variables.yaml")))
 values = {}
 for line in open(values_file):
@@ -44,7 +48,6 @@ detail = re.compile(r"(RESIZE|DETAIL_PLACE|DETAIL_PLACEMENT|DPO|SETUP_|TNS_|SKIP
 synthesis = {"DESIGN_NAME", "PLATFORM", "CORNER", "LIB_FILES", "ADDITIONAL_LIBS", "SYNTH_SCRIPT", "DFF_LIB_FILE", "DFF_MAP_FILE"}
 stitching = {"SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_BUFFER"}
 own = {"FLOW_SDC": "cts", "FENCE_RELEASE_TCL": "cts", "ECO_TCL": "eco", "ECO_SETUP_MARGIN": "eco", "ECO_HOLD_MARGIN": "eco"}
-later = ["cts", "grt", "route", "final", "eco"]
 def stage(name):
     if name == "SDC_FILE":
         return "synth"
@@ -66,7 +69,6 @@ def stage(name):
 # Files that the flow writes, such as the clock period that synthesis leaves,
 # appear between runs and must not change a key.
 work = os.path.abspath(values.get("WORK_HOME", os.path.join(project, "build")))
-order = ["yosys", "synth", "floorplan", "place", "detail"] + later
 digests = {name: hashlib.sha1() for name in order}
 digests["yosys"].update(synth_dont_use.encode())
 for name in sorted(values):
@@ -110,47 +112,47 @@ endef
 flow-keys:
 	@mkdir -p $(FLOW_STAMPS)
 	@$(ORFS_PLACE) -s --eval 'flow-values: ; $$(file >$(FLOW_STAMPS)/values,$$(ISSUE_VARIABLES))@true' flow-values
-	@$(PYTHON_EXE) -c "$$FLOW_KEY_PROGRAM" $(FLOW_STAMPS)/values $(FLOW_HOME) $(CURDIR) '$(FLOW_SYNTH_DONT_USE)' > $(FLOW_KEYS)
+	@$(PYTHON_EXE) -c "$$FLOW_KEY_PROGRAM" $(FLOW_STAMPS)/values $(FLOW_HOME) $(CURDIR) '$(FLOW_SYNTH_DONT_USE)' '$(FLOW_STAGES)' > $(FLOW_KEYS)
 
 # Synthesize, then load the netlist with the SDC
 synth: flow-keys
-	$(call flow_stage,yosys,yosys synth floorplan place detail $(FLOW_LATER),$(ORFS_SYNTH) do-yosys-canonicalize do-yosys)
-	$(call flow_stage,synth,synth floorplan place detail $(FLOW_LATER),cp $$(sed -n 's/^ *SDC_FILE=//p' $(FLOW_STAMPS)/values) $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS_SYNTH) do-1_synth)
+	$(call flow_stage,yosys,$(call flow_from,yosys,$(FLOW_STAGES)),$(ORFS_SYNTH) do-yosys-canonicalize do-yosys)
+	$(call flow_stage,synth,$(call flow_from,synth,$(FLOW_STAGES)),cp $$(sed -n 's/^ *SDC_FILE=//p' $(FLOW_STAMPS)/values) $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS_SYNTH) do-1_synth)
 
 # Build the floorplan, with scan flops, macros, taps and grid
 floorplan: synth
-	$(call flow_stage,floorplan,floorplan place detail $(FLOW_LATER),$(ORFS_PLACE) do-floorplan)
+	$(call flow_stage,floorplan,$(call flow_from,floorplan,$(FLOW_STAGES)),$(ORFS_PLACE) do-floorplan)
 
 # Place globally and stitch the scan chains
 global-place: floorplan
-	$(call flow_stage,place,place detail $(FLOW_LATER),$(ORFS_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call flow_stage,place,$(call flow_from,place,$(FLOW_STAGES)),$(ORFS_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # Repair, place in detail and repair timing
 place: global-place
-	$(call flow_stage,detail,detail $(FLOW_LATER),$(ORFS_PLACE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call flow_stage,detail,$(call flow_from,detail,$(FLOW_STAGES)),$(ORFS_PLACE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # Build the clock trees and repair timing on them
 cts: place
-	$(call flow_stage,cts,cts grt route final eco,$(ORFS_PLACE) do-4_1_cts do-4_cts)
+	$(call flow_stage,cts,$(call flow_from,cts,$(FLOW_STAGES)),$(ORFS_PLACE) do-4_1_cts do-4_cts)
 
 # Route globally, repair and fix antennas
 grt: cts
-	$(call flow_stage,grt,grt route final eco,$(ORFS_PLACE) do-5_1_grt)
+	$(call flow_stage,grt,$(call flow_from,grt,$(FLOW_STAGES)),$(ORFS_PLACE) do-5_1_grt)
 
 # Route in detail and fill the rows
 route: grt
-	$(call flow_stage,route,route final eco,$(ORFS_PLACE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,$(call flow_from,route,$(FLOW_STAGES)),$(ORFS_PLACE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Extract, report and stream out
 final: route
-	$(call flow_stage,final,final eco,$(ORFS_PLACE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed)
+	$(call flow_stage,final,$(call flow_from,final,$(FLOW_STAGES)),$(ORFS_PLACE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds elapsed)
 
 # Repair the routed design and stream it again
 # The ECO runs in a flow variant of its own, which starts from copies of the
 # routed results, so the flow's final database stays as it was.
 ORFS_ECO = $(ORFS_PLACE) FLOW_VARIANT=$(ECO_VARIANT)
 eco: final
-	$(call flow_stage,eco,eco,rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/sabah_lsu/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/sabah_lsu/$(ECO_VARIANT) && mkdir -p $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT) && cp -r $(FLOW_WORK)/objects/asap7/sabah_lsu/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT)/ && cp $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v) $(ECO_RESULTS)/ && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco && $(ORFS_ECO) do-6_final.sdc do-6_report do-gds)
+	$(call flow_stage,eco,$(call flow_from,eco,$(FLOW_STAGES)),rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/sabah_lsu/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/sabah_lsu/$(ECO_VARIANT) && mkdir -p $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT) && cp -r $(FLOW_WORK)/objects/asap7/sabah_lsu/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT)/ && cp $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v) $(ECO_RESULTS)/ && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco && $(ORFS_ECO) do-6_final.sdc do-6_report do-gds)
 
 # Check the globally placed design as CI does
 flow-ci: global-place

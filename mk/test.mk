@@ -7,15 +7,20 @@ TEST_STEPS = test-function flow-ci early check-layout check-layout-bad
 
 .PHONY: test $(TEST_STEPS)
 
+# $(call run_steps,NAME,STEPS): make each step, then count the passed ones
+define run_steps
+@passed=0; failed=0; \
+for step in $(2); do \
+  echo "== $$step"; \
+  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "== $$step passed"; \
+  else failed=$$((failed+1)); echo "== $$step FAILED"; fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 test:
-	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "== $$step passed"; \
-	  else failed=$$((failed+1)); echo "== $$step FAILED"; fi; \
-	done; \
-	echo "test: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,test,$(TEST_STEPS))
 
 SIGNOFF_CONFIG = signoff/sabah_lsu.toml
 FUNCTION_CHECKS = lock,design,bench,mutants,coverage

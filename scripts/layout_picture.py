@@ -35,9 +35,7 @@ shown = {19, 20, 21, 25, 30, 34, 40, 44, 50, 54, 60, 64, 70}
 layer = view.begin_layers()
 while not layer.at_end():
     properties_node = layer.current()
-    source = properties_node.source
-    number = properties_node.source_layer
-    properties_node.visible = number in shown and properties_node.source_datatype == 0
+    properties_node.visible = properties_node.source_layer in shown and properties_node.source_datatype == 0
     view.set_layer_properties(layer, properties_node)
     layer.next()
 

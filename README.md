@@ -36,12 +36,12 @@ recorded in `runs/route2_first_pass.rst`.
 | static IR drop per rail at 2 mW per SRAM | 3% | VDD 2.10% (14.7 mV), VSS 1.06% (7.4 mV), fed at the M9 pins | route2, `signoff run` | met |
 | SLVT share of cells | at most 35% | 143 of 89,586 cells (0.16%) | route2, `make layout-report` | met |
 | staging fence | every staging cell inside the 29.97 x 92.07 um box | 10,593 of 10,613 inside; 20 repair buffers from global routing lie outside | route2, `make layout-report` | open |
-| utilization with macros | 52% at the start, at most 70% routed | 52.0% at floorplan, 59.1% routed | route2, `make layout-report` | met |
+| utilization with macros | 52% at the start, at most 70% routed | 52.7% placed, 59.1% routed | place4 and route2, `make layout-report` | met |
 | scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,317 flops, shift through every chain passes on the final netlist | route2, `make scan-shift` | met |
 | control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | route2, `make four-state` | met |
 | issue rate on unit-stride word loads held in the window | at least 0.98 of `LANES` per cycle | 8.0 of 8 lanes per cycle (1.0) | bench `test=workload` | met |
 | hit latency of a buffered unit-stride load | at most 12 cycles | 10 cycles | bench `test=latency` | met |
-| cells | planned 50,000, ceiling 100,000 | 66,998 at synthesis, 65,251 placed, 89,586 routed (21,000 clock and hold buffers) | synth8, place4, route2 | met under the ceiling |
+| cells | planned 50,000, ceiling 100,000 | 65,247 at synthesis, 65,251 placed (taps left out), 89,586 routed (about 21,000 clock and hold buffers) | route2 sign-off (`synth_cells`), place4, route2 | met under the ceiling |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; 100% of 953 lines and 332 branches; 29 of 30 and 19 of 20 | CI function step | met |
 | gate simulation, equivalence, crossings, structure, power | sign-off checks | every bench run passes on the synthesized and final netlists from four starts; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | route2, `signoff run` | met |
 | DRC | the kit's deck, no class beyond a stock block's | 168 markers in 8 rules that stock blocks do not break, on 73 of 361 windows | route2, `signoff run` | open |
@@ -113,7 +113,7 @@ Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI set, about 20 minutes: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the layout target check with its broken-input test |
-| `make signoff` | the whole flow to GDS (about 4 hours on 8 threads, most of it detailed routing), then `signoff run` and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state` |
+| `make signoff` | the whole flow to GDS (about 3 hours on 8 threads in route2, 81 minutes of it detailed routing), then `signoff run` and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage |
 | `make report-bad`, `make gate-bad` | the project's scripts failing on broken inputs |
 | `make layout-picture` | a PNG of the streamed layout |
