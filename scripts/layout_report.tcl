@@ -69,6 +69,23 @@ proc report_limit_utilization {path} {
   return $found
 }
 
+# Read a string from the [vars] table of the limits file
+proc report_limit_var {path key} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set table ""
+  foreach line $lines {
+    if {[regexp {^\s*\[+([^]]*)\]+} $line -> table]} {
+      continue
+    }
+    if {$table eq "vars" && [regexp "^\\s*$key\\s*=\\s*\"(\[^\"\]*)\"" $line -> value]} {
+      return $value
+    }
+  }
+  return ""
+}
+
 proc report_run {} {
   set root [report_setting REPORT_ROOT [file normalize [file join [file dirname [info script]] ..]]]
   set results [report_setting RESULTS_DIR [file join $root build/flow/results/asap7/sabah_lsu/base]]
@@ -227,6 +244,26 @@ proc report_run {} {
       append figure " [lrange $outside 0 4]"
     }
     report_item [expr {$unit_count > 0 && [llength $outside] == 0}] staging_fence_cells $figure
+
+    # Hold the fence and the staging cells to the box in the limits
+    set limit_box [report_limit_var $limits staging_box_um]
+    if {[llength $limit_box] != 4 || ![string is double -strict [lindex $limit_box 0]]} {
+      report_item 0 staging_limit_box "no staging_box_um of four numbers under \[vars\] in [file tail $limits]"
+    } else {
+      lassign [lmap value $limit_box {expr {round($value * $::report_dbu)}}] limit_x0 limit_y0 limit_x1 limit_y1
+      set fits [expr {[$box xMin] >= $limit_x0 && [$box yMin] >= $limit_y0 && [$box xMax] <= $limit_x1 && [$box yMax] <= $limit_y1}]
+      report_item $fits staging_limit_box [format "fence %s the limits' box (%s) um" \
+        [expr {$fits ? "lies inside" : "does not fit"}] [join $limit_box " "]]
+      set strays 0
+      foreach inst $unit_cells {
+        set cell [$inst getBBox]
+        if {[$cell xMin] < $limit_x0 || [$cell xMax] > $limit_x1 || [$cell yMin] < $limit_y0 || [$cell yMax] > $limit_y1} {
+          incr strays
+        }
+      }
+      report_item [expr {$unit_count > 0 && $strays == 0}] staging_limit_cells \
+        [format "%d of %d %s cells outside the limits' box" $strays $unit_count $unit]
+    }
     report_line [format "      %d %s cells in the group, %d adopted buffers, %.1f um2 of %s cells, %.1f%% of the box" \
       $grouped $unit $adopted $unit_area $unit [expr {100.0 * $unit_area / ($width * $height)}]]
     if {$unit_count > 0} {

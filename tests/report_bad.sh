@@ -252,6 +252,10 @@ fi
 { cat "$root/signoff/sabah_lsu.limits.toml"; printf '\n[[goal]]\nfigure = "utilisation_pct"\nmax = 40\n'; } > "$work/tight.limits.toml"
 expect_fail utilization_limit layout_report utilization_with_macros LIMITS="$work/tight.limits.toml"
 
+# Give the limits a staging box 8 um narrower than the fence
+sed 's/^staging_box_um = .*/staging_box_um = "158.0 30.0 182.0 131.0"/' "$root/signoff/sabah_lsu.limits.toml" > "$work/narrow.limits.toml"
+expect_fail narrow_staging_box layout_report staging_limit_box LIMITS="$work/narrow.limits.toml"
+
 # Name a database that does not exist
 expect_fail missing_database layout_report layout_report REPORT_ODB="$work/missing.odb"
 
