@@ -3,23 +3,25 @@ Design review
 
 The plan of Sabah-LSU was reviewed against its requirements before design
 work began, by working concrete cases through it. Every fault in the table was
-shown with a failing case, and the plan was changed for each. The last column
-names the test or run that shows the fix. Rows R15 to R20 come from a second
-reading of the plan and were settled in the specification before the RTL of
-the units concerned was written.
+shown with a failing case, and the plan was changed for each. The fifth
+column names the test or run that shows the fix, and the last column what it
+showed when it was last checked (``runs/tests_m4.rst``). Rows R15 to R20 come
+from a second reading of the plan and were settled in the specification
+before the RTL of the units concerned was written.
 
 Severity is serious where the case loses or corrupts data, hangs the unit or
 misses a fixed requirement, and moderate where it costs margin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 30 21
+   :widths: 5 28 8 24 18 17
 
    * - row
      - failing case
      - severity
      - fix
      - test or run
+     - checked
    * - R1
      - A missing load is followed by hits at one a cycle. Stage 3 writes win
        the single lane map port every cycle, so no entry is read until the
@@ -30,6 +32,7 @@ misses a fixed requirement, and moderate where it costs margin.
        empty (see R20 for its depth).
      - bench run ``test=backlog``: one miss ahead of a long hit stream, rate
        back to full after the backlog drains
+     - passes
    * - R2
      - A staging entry booked at the read launch is held five cycles, so four
        entries carry only 0.8 half-warps a cycle.
@@ -39,6 +42,7 @@ misses a fixed requirement, and moderate where it costs margin.
        the booking.
      - bench ``test=workload`` (``FIGURE lanes_per_cycle``) and
        ``test=latency`` (``FIGURE hit_latency_cycles``)
+     - passes, 8.0 lanes per cycle and a hit latency of 10 cycles
    * - R3
      - A store to line X is followed at once by a load of X. The load's
        stage 2 precompare still sees X in the window, and the load returns the
@@ -48,6 +52,7 @@ misses a fixed requirement, and moderate where it costs margin.
        invalidated in the previous cycle, and compares with the line
        allocated in the previous cycle.
      - bench ``test=hazards``; the pipeline model
+     - passes, and the model catches its seeded faults 1 and 6
    * - R4
      - A byte store waits behind ``l1_req_ready`` low while a word store to
        another line passes. The first line is assembled with the second
@@ -57,6 +62,7 @@ misses a fixed requirement, and moderate where it costs margin.
        bucket until the last L1 write of the store is accepted.
      - bench ``test=hazards``: two stores of different sizes with
        ``l1_req_ready`` held low
+     - passes
    * - R5
      - Eight 16-line gathers hold all 128 slots. Each later bound is slot 0,
        so retiring frees nothing and the ninth gather waits forever.
@@ -65,6 +71,7 @@ misses a fixed requirement, and moderate where it costs margin.
        window's slots at its allocation. With none live, the tail moves to
        the oldest window slot.
      - the pipeline model; bench ``test=gathers`` with a long L1 latency
+     - passes, and the model catches its seeded fault 2
    * - R6
      - A load with every lane masked, or of size 3, forms no bucket, so
        in-order writeback hangs or shifts every later beat.
@@ -72,6 +79,7 @@ misses a fixed requirement, and moderate where it costs margin.
      - Every half-warp passes the return sequencer in order, and one with no
        line goes to writeback with its mask, faults and zero data.
      - bench ``test=random`` and ``test=hazards``
+     - passes
    * - R7
      - A read for line A is outstanding at slot 0 during a core reset. Slot 0
        is then given to line B, and the late response for A is taken as B's
@@ -82,6 +90,7 @@ misses a fixed requirement, and moderate where it costs margin.
        dropped and counted.
      - bench ``test=resets`` and the stray response case of
        ``test=registers``
+     - passes
    * - R8
      - The slave leaves a synchronized bus reset two cycles after the
        masters, so the first write is lost. ``iss_ready`` is still high at
@@ -90,12 +99,16 @@ misses a fixed requirement, and moderate where it costs margin.
      - ``ahb_hresetn`` is used on ``hclk`` without a synchronizer. The port
        handshakes are cleared one stage ahead of the internal core reset.
      - bench ``test=resets``
+     - passes
    * - R9
      - The store line assembly, a second 512-bit crossbar of about 6,600
        cells, had no cells or floor space.
      - serious
      - Budgeted, and given the south-east strip beside the L1 data pins.
      - first synthesis cell count by unit; placement density map
+     - not shown in full. The first synthesis counts cells by unit
+       (``runs/synth_lanes.rst``, 16 lanes), but no placement density map is
+       kept.
    * - R10
      - The west-to-east stack was wider than the core, and the SRAM channel
        had no room for hold buffers. An exclusive fence cannot hold its own
@@ -104,6 +117,8 @@ misses a fixed requirement, and moderate where it costs margin.
      - Sort and allocator moved to a north band, a 24 um channel with 2 um
        halos, and a fence type that admits clock and repair buffers.
      - first placement and global route with congestion map and picture
+     - not shown in full. ``place2`` has a picture and a congestion estimate,
+       but no congestion map is kept.
    * - R11
      - The intake holds two entries (2,188 flops, not 1,100), and hold
        buffers and scan add about 10,000 cells by routing.
@@ -111,6 +126,8 @@ misses a fixed requirement, and moderate where it costs margin.
      - Counts corrected. Ready inputs drive their enables directly unless
        placement calls for a skid.
      - first synthesis counts and the first full run's time and memory
+     - not shown in full. The synthesis counts and the stage times of
+       ``route2`` are recorded, but no run recorded its memory.
    * - R12
      - An own trunk with many gates gave 84 ps of skew, and the insertion
        delay reached 337 to 370 ps with the gate stage and derate.
@@ -118,6 +135,8 @@ misses a fixed requirement, and moderate where it costs margin.
      - About 30 gates at trunk taps with balanced branches, clock wire RC set
        to the trunk layers, and a flow target of 300 ps and 60 ps.
      - insertion and skew script on the first clock tree run
+     - fails. ``route2`` has 83.4 ps of skew against the 80 ps limit, and the
+       gates at the trunk taps were not built.
    * - R13
      - After a four-line allocation, a follower compared with all four
        changed entries in the loop, 16 to 20 gate levels.
@@ -125,6 +144,7 @@ misses a fixed requirement, and moderate where it costs margin.
      - A half-warp with k new lines holds stage 3 for k cycles, so the loop
        compares only the previous cycle's line.
      - placed timing at SS with the loop's worst path in the run record
+     - passes, the reuse loop has +62.6 ps in ``place4``
    * - R14
      - Stores that booked entries early hold all four while the lane map
        FIFO is full, and no load can return.
@@ -132,6 +152,7 @@ misses a fixed requirement, and moderate where it costs margin.
      - Stores hold at most three entries.
      - the pipeline model; bench ``test=hazards``: four stores behind a load
        backlog
+     - passes, and the model catches its seeded fault 3
    * - R15
      - A load waits in stage 3 in the cycle after a store invalidated its
        line. The cancel applies only in that cycle, so after the wait the
@@ -143,6 +164,7 @@ misses a fixed requirement, and moderate where it costs margin.
        after the cancel and the previous-cycle comparison, with their slots.
      - the pipeline model; bench ``test=hazards``: store then load of one
        window line while the lane map is backlogged
+     - passes, and the model catches its seeded faults 4 and 6
    * - R16
      - Hits stream, ``wb_ready`` falls, and the read register holds. The next
        read's data is at the macro output when a fill takes its bank, and is
@@ -151,6 +173,7 @@ misses a fixed requirement, and moderate where it costs margin.
      - Line-wide skid registers after the macro outputs for every read in
        flight, and no new pick while the read register holds.
      - bench ``test=backlog``: hits with ``wb_ready`` low and fills arriving
+     - passes
    * - R17
      - The window never expires. A shader polling a flag that another agent
        writes reads the old line forever, and a new kernel reads stale input.
@@ -158,6 +181,7 @@ misses a fixed requirement, and moderate where it costs margin.
      - A window flush opcode, executed in issue order, and clearing
        ``CTRL.reuse`` empties the window.
      - bench ``test=hazards``: poll, outside write, flush, poll
+     - passes
    * - R18
      - A core reset alone clears the core's configuration copy and its
        handshake toggle. With an even number of earlier transfers the toggles
@@ -169,6 +193,7 @@ misses a fixed requirement, and moderate where it costs margin.
        phase on a reset of either side.
      - bench ``test=resets``: CTRL.reuse cleared, core reset alone, reuse
        still off afterwards
+     - passes
    * - R19
      - ``rst_n`` asserted shortly before a ``clk`` edge clears the
        synchronizer at once, and its output reaches the synchronous resets
@@ -179,6 +204,9 @@ misses a fixed requirement, and moderate where it costs margin.
        internal reset.
      - crossings check (reset synchronizer) and setup timing of the reset
        tree; bench ``test=resets``
+     - passes. In the sign-off of ``route2`` no failing setup endpoint at SS
+       has its worst path from the reset, and the worst path from it has
+       +330 ps.
    * - R20
      - With one prefetch register a refill takes three cycles (address flop,
        macro read, register), so a backlog drains at one entry in three, the
@@ -188,3 +216,4 @@ misses a fixed requirement, and moderate where it costs margin.
        place is free, counting reads in flight. The bypass only with the FIFO
        empty and no read in flight.
      - bench ``test=backlog``: ten-cycle ``wb_ready`` stall, then full rate
+     - passes

@@ -419,6 +419,21 @@ counter registers read zero, and so does a snapshot whose capture meets a core
 reset on its way. A line that a load needs is counted either in
 L1_REQUESTS, as one read, or in REUSE_HITS.
 
+A capture written while the core is in reset is held until the reset ends.
+This applies when you write COMMAND.capture after a STATUS read that returns
+in_reset 1 and snapshot_busy 0, with ``ahb_hresetn`` high, and the write's
+data phase ends before ``rst_n`` rises. With edge m numbered as in Resets,
+the core takes the snapshot at ``clk`` edge m+5, three edges after its reset
+ends. Every counter of that snapshot reads zero, because it holds the counts
+from before edge m+5 and no event after a core reset is counted before that
+edge. STATUS.snapshot_busy stays 1 up to and including the third rising edge
+of ``hclk`` after edge m+5, and is 0 after it, so a STATUS read whose address
+phase ends at that third edge returns 1 and one whose address phase ends at
+the fourth returns 0. An ``hclk`` edge at the same instant as edge m+5 is not
+counted. These counts take every synchronizer flop to sample a change at the
+first edge of its clock after the change. In silicon a change within a
+flop's setup and hold window may be seen one edge later, never earlier.
+
 Scan
 ----
 

@@ -3,7 +3,7 @@
 # Each step runs even when an earlier one failed, and the summary line counts
 # them, so one red step does not hide the others.
 
-TEST_STEPS = test-function flow-ci early check-layout check-layout-bad
+TEST_STEPS = test-function bench-long flow-ci early check-layout check-layout-bad
 
 .PHONY: test $(TEST_STEPS)
 
@@ -12,7 +12,7 @@ define run_steps
 @passed=0; failed=0; \
 for step in $(2); do \
   echo "== $$step"; \
-  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "== $$step passed"; \
+  if $(MAKE) --no-print-directory $$step $(3); then passed=$$((passed+1)); echo "== $$step passed"; \
   else failed=$$((failed+1)); echo "== $$step FAILED"; fi; \
 done; \
 echo "$(1): $$passed passed, $$failed failed"; \
