@@ -1,0 +1,428 @@
+Sabah-LSU integration
+=====================
+
+Sabah-LSU (``sabah_lsu``) is the gather-scatter load/store unit of the shader
+core, delivered as one flat ASAP7 hard macro. The application processor holds
+ten shader cores, so you place this macro ten times, each beside its shader's
+register file and L1 data cache on the shader clock spine. This guide gives
+what you need to place, power, clock, time and test those instances. What the
+ports do, cycle by cycle, is specified in the interface document, *Sabah-LSU
+interface*, and is not repeated here.
+
+Every figure below names the run that produced it. The views and figures come
+from the routed run ``route2``, which is not signed off (see the README and
+``runs/route2_first_pass.rst``), and they will be refreshed from a later run.
+Figures that rest on the SRAM macros' typical-only models are marked as
+estimates.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed database in
+``build/flow/results/asap7/sabah_lsu/base`` and the sign-off parasitics in
+``build/signoff/full/parasitics``. Set ``VIEWS_RESULTS`` and ``VIEWS_SPEF`` to
+take them from another run. ``make views-check`` holds the views to the
+routed design (``runs/views_route2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - folder of ``build/views``
+     - file
+     - contents
+   * - ``gds``
+     - ``sabah_lsu.gds``
+     - the streamed layout, as the flow wrote it
+   * - ``lef``
+     - ``sabah_lsu.lef``
+     - outline, signal pins, supply pins and obstructions
+   * - ``lib``
+     - ``sabah_lsu_ss_0p63v_100c.lib``, ``sabah_lsu_ff_0p77v_0c.lib``
+     - timing of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V,
+       0 C)
+   * - ``netlist``
+     - ``sabah_lsu.v``
+     - flat Verilog of the routed design, without taps and fill
+   * - ``spef``
+     - ``sabah_lsu_ss.spef``, ``sabah_lsu_ff.spef``
+     - sign-off's extracted parasitics (ASAP7 has one set of RC rules, so
+       both files hold the same values)
+   * - ``sdc``
+     - ``sabah_lsu_func.sdc``, ``sabah_lsu_shift.sdc``
+     - each mode's constraints with their shared files written in, as
+       sign-off reads them
+
+The SDC views still source the sign-off's SDC library (``/opt/signoff/sdc.tcl``),
+which picks the register that the port budgets count from when the file is
+read, so read them on the routed design or its netlist and SPEF.
+
+The platform ships no layout for its SRAM macros, so the GDS holds
+``fakeram7_64x256`` and ``fakeregfile_128x64`` as empty cells under the six
+macro instances (route2, read with KLayout). You must merge their layouts
+before you stream the chip.
+
+The SPEF names flat instances and nets with a plain slash
+(``u_rotate/_6320_``), as sign-off's extraction does, while a Verilog reader
+keeps the slash of an escaped name escaped. To read the netlist with the
+SPEF, link it in OpenROAD with the kit's LEF and rename the instances and nets
+first, as ``views_match_names`` in ``scripts/views/views_lib.tcl`` does.
+
+Outline and orientation
+-----------------------
+
+The macro is 184.194 um wide and 184.14 um tall (33,917 um2), with its origin
+at the lower left corner (route2). Ten instances take 0.339 mm2. The LEF gives
+no symmetry, so place every instance in R0. Another orientation would move
+the interfaces off the edges that the shader core expects and the supply pins
+off the chip's strap grid.
+
+Pins
+----
+
+Every signal pin is 0.24 um long and as wide as its layer's minimum width,
+and it touches the outline. Positions along the edge are measured from the
+macro's origin (route2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - side
+     - layers
+     - pins
+     - span along the edge (um)
+   * - ``iss_*``
+     - west
+     - M4, M6
+     - 576
+     - y 37.9 to 139.1
+   * - ``wb_*``
+     - east
+     - M4, M6
+     - 275
+     - y 131.4 to 180.8
+   * - ``l1_req_valid``, ``l1_req_ready``, ``l1_req_write``, ``l1_req_id``,
+       ``l1_req_addr``
+     - south
+     - M5, M7
+     - 52
+     - x 13.0 to 43.3
+   * - ``l1_rsp_*``
+     - south
+     - M5, M7
+     - 521
+     - x 62.6 to 119.6
+   * - ``l1_req_be``, ``l1_req_data``
+     - south
+     - M5, M7
+     - 576
+     - x 120.8 to 182.0
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - M5, M7
+     - 33
+     - x 14.2 to 85.1
+   * - ``rst_n``
+     - north
+     - M5
+     - 1
+     - x 90.1
+   * - ``clk``
+     - north
+     - M5
+     - 1
+     - x 92.1 (the middle of the edge)
+   * - ``hclk``, ``ahb_*``
+     - north
+     - M5, M7
+     - 88
+     - x 97.9 to 176.2
+
+Supply pins and the chip grid
+-----------------------------
+
+The supply pins are the macro's own M9 straps, 1.6 um wide, running from y
+2.151 to 181.989 um. Each rail repeats every 21.6 um (route2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - straps
+     - left edges of the straps (um from the origin)
+   * - ``VSS``
+     - 9
+     - 3.36 + 21.6 k, k = 0 to 8
+   * - ``VDD``
+     - 8
+     - 14.16 + 21.6 k, k = 0 to 7
+
+Lay the chip's M9 straps over the macro on these straps, with the same net on
+each, and choose each instance's x origin so that its straps fall on the
+chip's 21.6 um grid. The macro's own M8 straps lie under its M9 straps,
+horizontal at the same offsets in y, and connect to them, so the chip needs
+no M8 over the macro. Stop the chip's M8 straps at the macro's edge, or lay
+them exactly on the macro's M8 straps.
+
+Routing layers over the macro
+-----------------------------
+
+The macro routes its signals on M1 to M7 and its supply mesh on M8 and M9.
+The LEF obstructs M1 to M7 over the whole outline, except for a notch of one
+track around each signal pin, and any wire of the macro inside a notch is
+obstructed as drawn. On M8 only the macro's own straps are obstructed, and on
+M9 only the supply pins are drawn. Chip wires may therefore cross the macro
+on M8 and M9 between those straps, and nowhere else. The tool's own abstract
+(``write_abstract_lef -bloat_occupied_layers``) covers every layer whole,
+pins included, so do not use it in its place (``runs/views_route2.rst``).
+
+Clocks
+------
+
+``clk`` (1.0 GHz) enters at the middle of the north edge and ``hclk``
+(400 MHz, asynchronous to ``clk``) in the north-east. The Liberty views carry
+each clock's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
+on the clock pin. These figures are taken without on-chip variation and with
+the clock pin driven ideally, as ``write_timing_model`` sees the block. The
+clock report times the same tree with the SDC's 5% derates and the BUFx4 that
+the SDC puts on each clock port.
+
+.. list-table:: Insertion delay from the clock pin (route2)
+   :header-rows: 1
+
+   * - figure
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``hclk`` SS
+     - ``hclk`` FF
+   * - view, earliest to latest sink
+     - 249.6 to 339.3 ps
+     - 165.5 to 242.5 ps
+     - 81.4 to 90.5 ps
+     - 52.3 to 60.0 ps
+   * - clock report, 5% OCV, port driven, latest arrival of each sink
+     - 305.8 to 389.2 ps
+     -
+     - 102.8 to 108.8 ps
+     -
+   * - skew in the clock report
+     - 83.4 ps
+     -
+     - 5.9 ps
+     -
+   * - mean register arrival, sign-off
+     - 316.0 ps
+     - 205.6 ps
+     - 98.2 ps
+     - 61.8 ps
+
+The mean register arrival at TT is 245.2 ps for ``clk`` and 75.0 ps for
+``hclk`` (route2 sign-off).
+
+The specification allows at most 350 ps of insertion and 80 ps of skew at SS,
+so that the macro's registers meet the register file and the L1 on the
+spine. Route2 misses both (389.2 ps and 83.4 ps), and its latest sinks are
+the four line buffer SRAMs (374.2 to 389.2 ps). Balance the chip's tree so
+that each instance's ``clk`` pin leads the register file's and the L1's
+clock pins by the macro's mean register arrival, 316.0 ps at SS in route2.
+The port budgets below count from that same mean, so the macro's ports and
+its neighbours then share one clock edge. Treat ``hclk`` the same way with
+98.2 ps.
+
+OpenSTA uses the view's clock tree path only while clocks are ideal. It then
+moves the capturing edge at the macro's clock pin earlier by the path (by
+249.6 ps in a setup check at SS, route2). Once your tree is built and clocks
+are propagated, every arc of the view counts from the edge at the pin. OpenROAD's ``clock_tree_synthesis``
+takes the path as the pin's insertion unless you give
+``-no_insertion_delay``. Check which of the rise and fall values your tree
+builder uses, since the fall values are larger (375.9 ps for the latest
+``clk`` sink at SS, route2).
+
+Port timing
+-----------
+
+Every port is registered at the boundary (see *Sabah-LSU interface*, section
+Ports). The SDC of each mode states the budget of the logic outside the
+macro, counted from the mean clock arrival at the macro's registers. An input
+budget is the latest arrival after that edge, and an output budget is the
+time that the outside keeps before the next edge. Minimum delays are 0 on
+every port. Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output
+drives 5 fF.
+
+.. list-table:: Port budgets (constraints/sabah_lsu_ports.tcl)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``, each way
+     - ``shift``, each way
+   * - ``iss_*``
+     - ``clk``
+     - 400 ps
+     - 4 ns
+   * - ``wb_*``
+     - ``clk``
+     - 450 ps
+     - 4 ns
+   * - ``l1_req_*``, ``l1_rsp_*``
+     - ``clk``
+     - 500 ps
+     - 4 ns
+   * - ``ahb_*``, ``ahb_hresetn`` included
+     - ``hclk``
+     - 1,375 ps
+     - 4 ns
+   * - ``scan_en``
+     - ``clk``
+     - 400 ps, held at 0
+     - 4 ns, held at 1
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - clock of chain n
+     - 400 ps
+     - 4 ns
+   * - ``rst_n``
+     - none
+     - at most 1,000 ps to the synchronizer, no hold check
+     - the same
+
+The Liberty views hold the functional mode only. ``scan_en`` is constant
+there, so it has no arcs, and shift timing must be closed with the ``shift``
+SDC on the netlist and SPEF. The table gives the range of the views' arcs by
+interface. Setup and hold count from the clock edge at the macro's pin, so
+they include the insertion above, and clock to output is read at 5 fF.
+
+.. list-table:: Liberty arcs by interface (route2)
+   :header-rows: 1
+
+   * - ports
+     - setup SS
+     - hold SS
+     - clock to output SS
+     - setup FF
+     - hold FF
+     - clock to output FF
+   * - ``iss_*``
+     - -109 to 117 ps
+     - 102 to 173 ps
+     - 465 to 470 ps
+     - -103 to 36 ps
+     - 100 to 149 ps
+     - 310 ps
+   * - ``wb_*``
+     - 136 ps
+     - 131 to 165 ps
+     - 391 to 493 ps
+     - 48 to 49 ps
+     - 133 to 147 ps
+     - 245 to 311 ps
+   * - ``l1_req_*``
+     - 92 to 119 ps
+     - 182 to 191 ps
+     - 402 to 513 ps
+     - 30 to 50 ps
+     - 145 to 154 ps
+     - 251 to 309 ps
+   * - ``l1_rsp_*``
+     - -183 to 42 ps
+     - 112 to 221 ps
+     - 458 to 460 ps
+     - -142 to 1 ps
+     - 111 to 170 ps
+     - 287 to 290 ps
+   * - ``ahb_*``
+     - 111 to 450 ps
+     - -130 to 24 ps
+     - 202 to 303 ps
+     - 54 to 230 ps
+     - -56 to 20 ps
+     - 117 to 166 ps
+
+``write_timing_model`` sets the SDC's derates aside, so the views carry no
+on-chip variation. On the ports that the view check times, the block's own 5%
+derates add 17 to 34 ps to setup, hold and clock to output on ``clk`` and 8 to
+25 ps on ``hclk`` at SS (route2, ``runs/views_route2.rst``). Keep that margin at the chip, or derate the
+views' arcs there. Every port is registered, so no arc of the views passes
+through an SRAM, but the macro's internal timing around the SRAMs rests on
+their typical-only models with a 10% derate, and is an estimate.
+
+Resets
+------
+
+The macro has two resets, one for each clock domain, and both clocks must run
+while either is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - reset
+     - kind
+     - what it does alone
+   * - ``rst_n``
+     - core reset, active low, asynchronous, released through a two-flop
+       synchronizer on ``clk``
+     - Drops every half-warp in flight, frees every slot and staging entry,
+       empties the reuse window and clears the event counters. Core traffic
+       resumes once the fabric side has sent the configuration again.
+   * - ``ahb_hresetn``
+     - AHB bus reset, active low, synchronous to ``hclk``, no synchronizer
+     - Returns the AHB registers to their reset values and sends them to the
+       core when it ends. Core traffic continues meanwhile on the last
+       configuration received.
+
+Hold ``rst_n`` low for at least four ``clk`` cycles. The L1 data cache must
+share ``rst_n`` with the macro, because it has to drop the macro's
+outstanding requests and responses while ``rst_n`` is low. Drive
+``ahb_hresetn`` from the AHB fabric's own reset, so that the slave leaves
+reset on the same ``hclk`` edge as the masters. The edge-by-edge behaviour of
+both resets is in *Sabah-LSU interface*, sections Resets and L1 contract.
+
+Scan
+----
+
+The macro holds 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Hook
+each pair to your test controller's chain n, with ``scan_en`` from the test
+controller's shift enable. Chains 0 to 14 are on ``clk`` and hold 673 or 674
+flops, and chain 15 is on ``hclk`` and holds 208 flops (route2,
+``make scan-shift``). Every scan flop inverts, since it has only an
+inverted output, so chain 0, with an odd number of flops, delivers its data
+inverted at ``scan_out[0]`` and the others deliver it true. Shift at up to 100 MHz on both clocks, from one tester clock, with
+``scan_en`` held at 1, so that a load takes 674 cycles (6.74 us). Hold
+``scan_en`` at 0 in functional operation. The synchronizers are in no chain.
+See *Sabah-LSU interface*, section Scan.
+
+Power and IR drop
+-----------------
+
+On the testbench's sustained workload at TT, route2's sign-off puts the macro
+at 52.5 mW (0.88 mW of it leakage and 5.3 mW in the clock tree), so ten
+instances draw about 525 mW. Sign-off counts 31.8 mW of the 52.5 mW in the six
+SRAM macros, whose power comes from their typical-only models, so these
+figures are estimates.
+
+The specification allows 3% static IR drop on each rail, from the chip's
+supply to the cells, and the drops of the chip grid and the macro add. Route2's
+sign-off measures the macro alone, fed ideally at its M9 pins, with 2 mW for
+each SRAM as the specification sets it.
+
+.. list-table:: Static IR drop at TT, 0.7 V (route2 sign-off)
+   :header-rows: 1
+
+   * - rail
+     - macro's own drop
+     - left for the chip grid
+     - worst point in the macro
+   * - ``VDD``
+     - 2.10% (14.7 mV)
+     - 0.90% (6.3 mV)
+     - request queue register file, (6.3, 19.1) um
+   * - ``VSS``
+     - 1.06% (7.4 mV)
+     - 1.94% (13.6 mV)
+     - request queue register file, (6.3, 18.7) um
+
+The plan gives the macro 1.5% of each rail and the chip the other 1.5%. Route2
+uses more than its share on ``VDD``, so until a later run brings it down, the
+chip grid must hold its own ``VDD`` drop to the macro's M9 pins within 0.90%.
+These drops rest on the SRAMs' assumed 2 mW each and are estimates.
