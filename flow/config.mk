@@ -47,6 +47,12 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# Keep the RTL's registers as they are written
+# The register arrays are mapped to named flops before coarse synthesis, so
+# that each flop keeps its RTL element, word and bit in its name, and state
+# machine recoding is kept off (see flow/synth_names.tcl).
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_names.tcl
+
 # Build the floorplan with the project's scripts
 # ORFS needs a first outline, which floorplan.tcl replaces with the sized
 # core before it places the macros. Scan flops replace plain flops right
@@ -85,47 +91,61 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_EXCLUDE_MODULES = lsu_sync
 
 # Leave margin in hold repair
-# The flow's parasitics and corners are not sign-off's, so hold is repaired
-# to 20 ps.
-export HOLD_SLACK_MARGIN = 20
+# The flow's parasitics and corners are not sign-off's. Hold is repaired to
+# 12 ps after the clock tree and again after global routing, where sign-off
+# at FF read up to 9 ps less than the flow at flop-launched endpoints
+# (runs/route2_hold_buffers.rst).
+export HOLD_SLACK_MARGIN = 12
+export GRT_HOLD_SLACK_MARGIN = 12
 
 # Build the clock trees
 # Timing is repaired in the project's own hook, after the SRAM clock pins are
-# hung on the register tree and the SDC is read again with the tree built.
+# hung on the register tree, the chains are ordered by clock leaf and the SDC
+# is read again with the tree built. Before the tree, scan_en gets a tree of
+# its own and the clock gates move to their registers.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export SCAN_ENABLE_TREE_TCL = $(PROJECT_DIR)/flow/scan_enable_tree.tcl
+export CLOCK_GATES_TCL = $(PROJECT_DIR)/flow/cts_gates.tcl
+export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/cts_balance.tcl
+export SRAM_CLOCK_TCL = $(PROJECT_DIR)/flow/cts_sram.tcl
+export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan_restitch.tcl
 export FENCE_RELEASE_TCL = $(PROJECT_DIR)/flow/fence_release.tcl
 export FLOW_SDC = $(SDC_FILE)
+export TREE_SDC = $(PROJECT_DIR)/flow/tree_constraints.sdc
 
-# Cluster widely and drive hard
+# Bring the registers of clk into a window
+# Leaves that arrive more than the window before the latest one get a delay
+# buffer, so that an SRAM clocked ahead of its registers stays within the
+# skew limit (see doc/plan.rst, Clock trees).
+export CLOCK_LEAF_WINDOW = 30
+export CLOCK_LEAF_DELAY_CELL = BUFx12_ASAP7_75t_SL
+
+# Clock the SRAMs ahead of their launching registers
+# The offset takes 30 ps off the hold that every SRAM input must be given
+# and costs those inputs as much setup. At 40 ps the earliest SRAM stood
+# 73 ps before the latest register in a trial, too close to the 80 ps skew
+# limit (see doc/plan.rst, Clock trees).
+export SRAM_CLOCK_OFFSET = 30
+
+# Cluster widely and drive hard in SLVT
 # With the stock clusters and BUFx4 to BUFx12, clk reached its sinks at SS in
 # 338 to 492 ps (393 mean). Clusters of 30 sinks within 60 um and BUFx12 to
-# BUFx24 gave 318 to 388 ps (348 mean) on the same placement.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 60 -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# BUFx24 gave 318 to 388 ps (348 mean) on the same placement, gates at their
+# registers 319 to 385, and the same in SLVT 279 to 339 (304 mean).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 60 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 
 # Route on M1 to M7
-# The supply mesh takes M8 and M9. The fence is released for the repairs of
-# global routing and built again after them.
+# The supply mesh takes M8 and M9. Repair after global routing is the
+# project's own, so that new staging cells are legalized inside the fence.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
-
-# Go on to detailed routing with a few overflows left
-# At 20% the overflows left were single tracks at SRAM and port pins, which
-# the detailed router can take. At 15% (route2) none were left, and the
-# routing check judges the result either way.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-
-# Stop detailed routing after three rounds
-# On this database the rounds took 26, 30, 23 and 20 minutes and left 42,831,
-# 11,807, 11,250 and about 6,000 violations, far from converging within a
-# working session. The first full pass therefore streams the design after
-# rounds 0 to 2 (the router counts the end round in) and lets the sign-off
-# checks list what remains.
-export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/fill_prepare.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FENCE_TCL)
 
 # Give the supply layers a resistance for the final drop analysis
 export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)

@@ -3,6 +3,11 @@
 # Estimate clock wires on the tree's layers
 source $::env(LAYER_PARASITICS_FILE)
 
+# Build the scan enable tree and place the clock gates
+# Both move cells, and the gates' legalization places the tree's buffers.
+source $::env(SCAN_ENABLE_TREE_TCL)
+source $::env(CLOCK_GATES_TCL)
+
 # Take the SRAM clock pins off the tree
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the flops beside them. The pins are hung on the register tree once

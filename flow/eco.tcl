@@ -27,9 +27,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair on the routed parasitics
+# Repair slew, setup and hold on the routed parasitics
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 source [file join [file dirname $::env(FENCE_TCL)] place_legalize.tcl]

@@ -1,11 +1,10 @@
 # Fill preparation
 
 # Release group members that lie outside the fence
-# Repair at global routing, with the fence released, leaves a few new staging
-# cells just outside it, and the fence is built again around them. Moving them
-# in after detailed routing would need another route, so they leave the group
-# instead. The layout report still counts them as staging cells outside the
-# fence.
+# Repair after global routing legalizes inside the fence, so none should be
+# left outside it. One that is would stop the filler's legalization
+# (DPL-0033), so it leaves the group instead, and the layout report still
+# counts it as a staging cell outside the fence.
 set released 0
 foreach region [[ord::get_db_block] getRegions] {
   set boxes [$region getBoundaries]

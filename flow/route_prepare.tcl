@@ -1,16 +1,19 @@
 # Global routing preparation
 
-source $::env(FENCE_RELEASE_TCL)
+# Reserve the pin layers for the detailed router
+# In route2, with 15% taken off every layer, global routing used 38.5% of M2
+# and 44.1% of M3 but only 21.6% of M4, 22.5% of M5, 17.2% of M6 and 7.6% of
+# M7, and the detailed router spent its rounds on M2 and M3 shorts around
+# the cell pins. M2 and M3 therefore keep more room for pin access, and the
+# upper layers take the long wires. M4 stays low because the SRAM and L1
+# response pins crowd it at the macro edges (overflows there at 20% and 25%).
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.12
+set_global_routing_layer_adjustment M5 0.12
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 
-# Open the layers a little
-# With the platform's 25% reduction on every layer, global routing kept single
-# overflows on M4 at the SRAM pin edges and the L1 response pins, while the
-# layers averaged 36% use. 20% still left 18 of them.
-set_global_routing_layer_adjustment M2-M7 0.15
-
-# Repair hold only where it is missed
-# The clock tree step repaired hold to 20 ps on placement parasitics. With
-# that margin here, 5,659 endpoints took one buffer a few iterations at a
-# time on global-route parasitics, which would have taken most of an hour.
-# Hold left after routing is for the ECO stage on the routed database.
-set ::env(HOLD_SLACK_MARGIN) 0
+# Route the clock nets where the estimate puts them
+# The flow estimates clock wires on M5, and the router was free to take M2.
+set_routing_layers -signal M2-M7 -clock M4-M7

@@ -3,6 +3,8 @@
 FLOW_VARIANT ?= base
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS = 8
+# Detailed routing runs alone and takes most of the machine
+FLOW_ROUTE_THREADS = 14
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_KEYS = $(FLOW_STAMPS)/keys
@@ -14,10 +16,13 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(ECO_VARIANT)
 
 # Keep cells out of mapping and repair
 # The platform overwrites DONT_USE_CELLS from the design's configuration, so
-# it goes on the command line. DFFHQx4 has no scan twin. Synthesis also
-# leaves SLVT out, so that repair spends it only where paths need it.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+# it goes on the command line. DFFHQx4 has no scan twin. The platform bars
+# every fractional-drive cell (*xp*). Of those, repair may use the HB delay
+# cells, which give hold repair two to four times a BUFx2's delay for each
+# cell it adds. Synthesis keeps the platform's list and also leaves SLVT out,
+# so that repair spends it only where paths need it.
+FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -47,7 +52,7 @@ volatile = re.compile(r"^(RESULTS_|LOG_DIR|OBJECTS_DIR|REPORTS_DIR|WORK_HOME|NUM
 detail = re.compile(r"(RESIZE|DETAIL_PLACE|DETAIL_PLACEMENT|DPO|SETUP_|TNS_|SKIP_|MAX_REPAIR|CAP_MARGIN|SLEW_MARGIN|EARLY_SIZING|MATCH_CELL|BUFFER)")
 synthesis = {"DESIGN_NAME", "PLATFORM", "CORNER", "LIB_FILES", "ADDITIONAL_LIBS", "SYNTH_SCRIPT", "DFF_LIB_FILE", "DFF_MAP_FILE"}
 stitching = {"SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_BUFFER"}
-own = {"FLOW_SDC": "cts", "FENCE_RELEASE_TCL": "cts", "ECO_TCL": "eco", "ECO_SETUP_MARGIN": "eco", "ECO_HOLD_MARGIN": "eco"}
+own = {"FLOW_SDC": "cts", "TREE_SDC": "cts", "FENCE_RELEASE_TCL": "cts", "SCAN_ENABLE_TREE_TCL": "cts", "CLOCK_GATES_TCL": "cts", "CLOCK_BALANCE_TCL": "cts", "CLOCK_LEAF_WINDOW": "cts", "CLOCK_LEAF_DELAY_CELL": "cts", "SRAM_CLOCK_TCL": "cts", "SCAN_RESTITCH_TCL": "cts", "SRAM_CLOCK_OFFSET": "cts", "GRT_HOLD_SLACK_MARGIN": "grt", "ECO_TCL": "eco", "ECO_SETUP_MARGIN": "eco", "ECO_HOLD_MARGIN": "eco"}
 def stage(name):
     if name == "SDC_FILE":
         return "synth"
@@ -141,7 +146,7 @@ grt: cts
 
 # Route in detail and fill the rows
 route: grt
-	$(call flow_stage,route,$(call flow_from,route,$(FLOW_STAGES)),$(ORFS_PLACE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,$(call flow_from,route,$(FLOW_STAGES)),$(ORFS_PLACE) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Extract, report and stream out
 final: route

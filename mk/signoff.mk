@@ -8,9 +8,13 @@ SIGNOFF_STEPS = signoff-run clock-report layout-report scan-shift four-state
 
 .PHONY: signoff signoff-run
 
-signoff: final
-	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+# The repaired layout of the ECO stage is the one signed off.
+SIGNOFF_LAYOUT ?= $(ECO_VARIANT)
+SIGNOFF_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(SIGNOFF_LAYOUT)
+
+signoff: eco
+	$(call run_steps,signoff,$(SIGNOFF_STEPS),REPORT_DATABASE=$(SIGNOFF_RESULTS)/6_final.odb GATE_NETLIST=$(SIGNOFF_RESULTS)/6_final.v)
 
 # Judge the routed design in every mode and corner
-signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS)
+signoff-run: eco
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -D layout=$(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT) -j $(FLOW_THREADS)

@@ -1,10 +1,15 @@
 include = "signoff/sabah_lsu.limits.toml"
 design = "design.json"
 
+# The flow's variant, and the ECO's after it
+[vars]
+variant = "base"
+layout = "base"
+
 [files]
-synth = "build/flow/results/asap7/sabah_lsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sabah_lsu/base/6_final.odb"
-gds = "build/flow/results/asap7/sabah_lsu/base/6_final.gds"
+synth = "build/flow/results/asap7/sabah_lsu/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/sabah_lsu/$layout/6_final.odb"
+gds = "build/flow/results/asap7/sabah_lsu/$layout/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
