@@ -324,7 +324,7 @@ The staging read and the lane priority therefore take separate cycles, and
 every request, read or write, spends one more cycle in the queue. The L1
 write data and byte enable registers are clock gated, so ``l1_req_ready``
 drives gate enables rather than a select in front of each flop. The assembly
-is about 11,000 cells at 16 lanes (see the flop table) and sits in the south
+was about 11,000 cells at 16 lanes, when it was planned, and sits in the south
 strip beside the L1 data pins.
 
 Hit latency
@@ -1079,7 +1079,9 @@ Detailed routing runs to the end on 14 threads, with nothing else running.
 Route2 stopped it after three rounds of 24 to 28 minutes, with 11,250
 violations left, 40% of them in six 10 um tiles at the south edge where the
 L1 ports' registers and their hold buffers filled 73 to 80% of the area
-(``runs/route2_drc_lvs.rst``).
+(``runs/route2_drc_lvs.rst``). Route3, with 71,186 cells against 89,586,
+came down to 7 violations in six rounds (57 minutes) and ended its 64
+rounds with 3 spacing markers at SRAM pins (``runs/route3_closure.rst``).
 
 Layout check
 ~~~~~~~~~~~~

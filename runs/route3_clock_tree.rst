@@ -108,8 +108,51 @@ What the trials showed:
   the earliest at 263 ps set the skew to 74 ps. The flow uses 30 ps, which
   leaves room inside the 80 ps limit for that miss.
 
-The tree that route3 builds is balJ's with the 30 ps offset. Its figures at
-placement and on the routed SPEF are in ``runs/route3_closure.rst``.
+The tree that route3 builds is balJ's with the 30 ps offset. On route3's
+own placement its latest sinks came at about 380 ps, with the builder's
+delay chains ahead of the deepest gated branches. Those chains were then
+replaced by balancing on the timer's arrivals (``flow/cts_balance.tcl``),
+and three more trials were run on route3's placement with that tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - min
+     - mean
+     - max
+     - skew
+     - SRAMs
+   * - trunkK
+     - a BUFx24 at the clk pin drives the trunk
+     - 328
+     - 361
+     - 382
+     - 55
+     - 328 to 343
+   * - trunkL
+     - trunkK with clusters of 20 sinks within 40 um
+     - 328
+     - 392
+     - 438
+     - 110
+     - 328 to 394
+   * - centerM
+     - trunkK with the gates beside the die's middle instead of at their
+       registers (staging gates stay in the fence)
+     - 328
+     - 361
+     - 382
+     - 55
+     - 328 to 343
+
+None of them brings the latest sink under 350 ps. The gates are reached at
+189 to 276 ps, and their registers 100 to 140 ps later through two or three
+levels of the builder's tree, so the deepest gated branch sets the
+insertion. Moving the gates changed the arrivals by less than 1 ps, and the
+builder reached them at the same times. Figures of route3 at placement and
+on the routed SPEF are in ``runs/route3_closure.rst``.
 
 The trials were run with a scratch script in the build folder that loads
 ``3_place.odb``, sources the hooks named above, builds the tree and writes

@@ -8,3 +8,23 @@ place3,2026-12-20 02:30,8,detailed placement with repair,0.55,0,-16.5,0.099,,324
 place4,2026-12-20 07:32,8,detailed placement with repair,2.53,0,-16.65,0.195,,32413,53.0,65251,place4_rtl_paths.rst
 route1,2026-12-20 08:55,8,global routing failed (GRT-0116),2.27,0,-47.7,2,,32413,59.0,90393,route1_clock_tree.rst
 route2,2026-12-20 12:20,8,routed (three router rounds) and streamed; full sign-off,-29.0,-376,-11.0,0,11250,32345,59.1,89586,route2_first_pass.rst
+cts_gatesA,2026-12-20 14:20,8,clock tree trial on route2's placement with gates at their registers in LVT,,,,,,,,,route3_clock_tree.rst
+cts_gatesB,2026-12-20 14:20,8,clock tree trial with SLVT buffers and gates,,,,,,,,,route3_clock_tree.rst
+cts_gatesC,2026-12-20 14:25,8,clock tree trial with -balance_levels,,,,,,,,,route3_clock_tree.rst
+cts_gatesD,2026-12-20 14:30,8,clock tree trial with SRAMs fed a level up,,,,,,,,,route3_clock_tree.rst
+cts_balE,2026-12-20 14:35,8,clock tree trial with a leaf window and the SRAM buffer at its feed,,,,,,,,,route3_clock_tree.rst
+cts_balH,2026-12-20 14:40,8,clock tree trial with feeds within 60 um,,,,,,,,,route3_clock_tree.rst
+cts_balI,2026-12-20 14:45,8,clock tree trial with the SRAM buffer at its pins,,,,,,,,,route3_clock_tree.rst
+cts_balJ,2026-12-20 14:50,8,clock tree trial with feeds from any tree net,,,,,,,,,route3_clock_tree.rst
+synth_names1,2026-12-20 14:05,8,synthesis with the register arrays mapped to flops,,,,,,,,61968,route3_closure.rst
+rtl_names1,2026-12-20 14:40,8,sign-off rtl check on the placed database: 704 registers differ after state machine recoding,,,,,,,,,route3_closure.rst
+grt_hooktest,2026-12-20 15:10,8,global routing of route2's tree with the new layer adjustments and repair hook (stopped during repair),,,,0,,,,,route3_closure.rst
+route3_cts1,2026-12-20 15:45,8,clock tree and repair with the builder's delay chains kept (setup -62 ps after hold repair),-62.0,-6653,10.8,,,,,69932,route3_closure.rst
+cts_trunkK,2026-12-20 16:20,8,clock tree trial on route3's placement with a trunk buffer,,,,,,,,,route3_clock_tree.rst
+cts_trunkL,2026-12-20 16:20,8,clock tree trial with clusters of 20 within 40 um,,,,,,,,,route3_clock_tree.rst
+cts_centerM,2026-12-20 16:25,8,clock tree trial with the gates beside the root,,,,,,,,,route3_clock_tree.rst
+route3_place,2026-12-20 15:32,8,detailed placement with repair (new synthesis names),5.71,0,-16.58,,,32277,53.0,64342,route3_closure.rst
+route3_cts,2026-12-20 16:25,8,clock tree with balancing on the timer's arrivals and repair,-1.99,-2.23,10.79,,,32277,,69945,route3_closure.rst
+route3_grt,2026-12-20 16:50,8,global routing with the project's repair,0.12,0,5.66,0,,32277,56.0,71186,route3_closure.rst
+route3,2026-12-20 18:30,8,routed to the router's last round (3 violations) and streamed; full sign-off,-44.6,-1812,-15.9,0,3,32277,56.0,71186,route3_closure.rst
+route3_eco,2026-12-20 18:57,8,ECO stage killed in detailed routing (out of memory beside a sign-off run),-44.6,-1812,-15.9,,,,,,route3_closure.rst

@@ -11,42 +11,48 @@ counters sit on a 400 MHz AHB-Lite port. The macro holds five
 `fakeram7_64x256` SRAMs (line buffer and lane map) and one
 `fakeregfile_128x64` (L1 request queue), and is built with `LANES = 8`.
 
-![routed layout, M1 to M7, run route2](runs/route2.png)
+![routed layout, M1 to M7, run route3](runs/route3.png)
 
 ## Status
 
-The design has been taken through the whole flow once, from the RTL to a
-streamed GDS, and through the whole sign-off, and is **not signed off**. This
-first full pass stops detailed routing after three rounds, so the layout still
-has routing violations, and every miss of the sign-off stands in
-`signoff/pending` with its figure. Figures below come from commit 889bd20 (RTL
-of commit dccaf1c, frozen), from the runs named in the last column.
-`runs/runs.csv` has every run and `runs/*.rst` their records; `route2` is
-recorded in `runs/route2_first_pass.rst`.
+The design goes through the whole flow, from the RTL to a streamed GDS with
+detailed routing run to its end, and through the whole sign-off, and is
+**not signed off**. Route3 passes DRC, LVS tracing, the RTL comparison and
+the fence, cell and layer targets. It still misses setup by 44.6 ps and
+hold by 15.9 ps, and the `clk` tree reaches its latest sink in 431.9 ps
+against the 350 ps cap. Every miss stands in `signoff/pending` with its
+figure. Figures below come from commit 52cfa11 (RTL of commit dccaf1c,
+frozen), from the runs named in the last column; `signoff run` is the full
+sign-off of route3's routed layout before the ECO stage, recorded in
+`runs/signoff.csv`. `runs/runs.csv` has every run and `runs/*.rst` their
+records; route3 is recorded in `runs/route3_closure.rst`.
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS 0 at sign-off | WNS -29.0 ps, 45 of 21,946 endpoints (return network into the staging file) | route2, `signoff run` | open |
-| fabric clock `hclk` | 2,500 ps | inside the figure above | route2, `signoff run` | open with `clk` |
-| hold, every mode at TT and FF | 0 ps | -11.0 ps at FF, 190 endpoints, scan inputs from `scan_in[0]` | route2, `signoff run` | open |
-| insertion delay and skew of `clk` at SS (routed, SPEF) | 350 ps and 80 ps | 305.8 to 389.2 ps, skew 83.4 ps; the latest sinks are two line buffer SRAMs | route2, `make clock-report` | open |
-| insertion delay and skew of `hclk` at SS | 350 ps and 80 ps | 108.8 ps, skew 5.9 ps | route2, `make clock-report` | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 218 pins over the slew limit at SS, worst 0.53 ns on `scan_en` loads (limit 0.32 ns) | route2, `signoff run` | open |
-| routing on M1 to M7, supply on M8 and M9, no open or short | locked limits | layers kept; three router rounds left 11,250 violations, the routing check finds 1,858 shorts and LVS tracing 509 | route2, `signoff run` | open |
-| static IR drop per rail at 2 mW per SRAM | 3% | VDD 2.10% (14.7 mV), VSS 1.06% (7.4 mV), fed at the M9 pins | route2, `signoff run` | met |
-| SLVT share of cells | at most 35% | 143 of 89,586 cells (0.16%) | route2, `make layout-report` | met |
-| staging fence | every staging cell inside the 29.97 x 92.07 um box | 10,593 of 10,613 inside; 20 repair buffers from global routing lie outside | route2, `make layout-report` | open |
-| utilization with macros | 52% at the start, at most 70% routed | 52.7% placed, 59.1% routed | place4 and route2, `make layout-report` | met |
-| scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,317 flops, shift through every chain passes on the final netlist | route2, `make scan-shift` | met |
-| control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | route2, `make four-state` | met |
+| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS 0 at sign-off | WNS -44.6 ps, 122 of 21,942 endpoints (return network into the staging file) | route3, `signoff run` | open |
+| fabric clock `hclk` | 2,500 ps | inside the figure above | route3, `signoff run` | open with `clk` |
+| hold, every mode at TT and FF | 0 ps | -15.9 ps at FF in func and shift, 16 endpoints into the bank 0 low SRAM's address; TT met | route3, `signoff run` | open |
+| insertion delay and skew of `clk` at SS (routed, SPEF) | 350 ps and 80 ps | 304.2 to 431.9 ps, skew 127.7 ps; registers 339.0 to 409.7 ps, SRAMs 304.2 to 431.9 ps | route3, `make clock-report` | open |
+| insertion delay and skew of `hclk` at SS | 350 ps and 80 ps | 89.6 to 99.0 ps, skew 9.3 ps | route3, `make clock-report` | met |
+| clock pin slew at TT | 60 ps | 67.9 ps on 34 of 10,331 clock pins | route3, `signoff run` | open |
+| slew, capacitance, fanout | Liberty and SDC limits | 208 pins over the slew limit at SS, worst 0.47 ns (limit 0.32 ns) | route3, `signoff run` | open |
+| routing on M1 to M7, supply on M8 and M9, no open or short | locked limits | layers kept, no short or open; 3 Metal Spacing markers at line buffer SRAM pins, left after the router's 64 rounds (1 h 27 min on 14 threads) | route3, `signoff run` | open |
+| LVS tracing of the GDS | no short or open | 0 shorts, 0 of 73,735 nets open | route3, `signoff run` | met |
+| DRC | the kit's deck, no class beyond a stock block's | 0 markers outside the rules that stock blocks break, on 73 of 361 windows | route3, `signoff run` | met |
+| static IR drop per rail at 2 mW per SRAM | 3% | VDD 2.11% (14.8 mV), VSS 1.10% (7.7 mV), fed at the M9 pins | route3, `signoff run` | met |
+| power on the workload, TT | reported | 53.8 mW, 31.8 mW of it the SRAMs | route3, `signoff run` | reported |
+| SLVT share of cells | at most 35% | 1,470 of 71,186 cells (2.07%) | route3, `make layout-report` | met |
+| staging fence | fence and every staging cell inside the limits' box (142.0, 30.0) to (182.0, 131.0) um | fence 29.16 x 92.07 um inside the box; 9,816 of 9,816 staging cells inside the fence | route3, `make layout-report` | met |
+| die area | at most 34,000 um2 | 33,848 um2 | route3, `signoff run` | met |
+| utilization with macros | 52% at the start, at most 70% routed | 53% placed, 56.0% routed | route3, `make layout-report` | met |
+| scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,315 flops, shift through every chain passes on the final netlist | route3, `make scan-shift` | met |
+| control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | route3, `make four-state` | met |
 | issue rate on unit-stride word loads held in the window | at least 0.98 of `LANES` per cycle | 8.0 of 8 lanes per cycle (1.0) | bench `test=workload` | met |
 | hit latency of a buffered unit-stride load | at most 12 cycles | 10 cycles | bench `test=latency` | met |
-| cells | planned 50,000, ceiling 100,000 | 65,247 at synthesis, 65,251 placed (taps left out), 89,586 routed (about 21,000 clock and hold buffers) | route2 sign-off (`synth_cells`), place4, route2 | met under the ceiling |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; 100% of 953 lines and 332 branches; 29 of 30 and 19 of 20 | CI function step | met |
-| gate simulation, equivalence, crossings, structure, power | sign-off checks | every bench run passes on the synthesized and final netlists from four starts; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | route2, `signoff run` | met |
-| DRC | the kit's deck, no class beyond a stock block's | 168 markers in 8 rules that stock blocks do not break, on 73 of 361 windows | route2, `signoff run` | open |
-| clock pin slew at TT | 60 ps | 72.9 ps on 10 of 10,333 clock pins | route2, `signoff run` | open |
-| RTL against the final netlist | every register proved or simulated equal | 4,855 of 10,238 registers reported different, 195 and 193 unpaired; cause not traced | route2, `signoff run` | open |
+| cells | planned 50,000, ceiling 100,000 | 64,306 at synthesis, 64,342 placed (taps left out), 71,186 routed, of them 5,177 hold buffers | route3 | met under the ceiling |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; 100% of 953 lines and 332 branches; 30 of 30 and 19 of 20 | CI function step, route3 `signoff run` | met |
+| RTL against the final netlist | every register proved or simulated equal | 10,470 of 10,574 registers proved, the other 104 equal over 64 random runs of 20,000 cycles | route3, `signoff run` | met |
+| gate simulation, equivalence, crossings, structure | sign-off checks | every bench run passes on the synthesized and final netlists; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | route3, `signoff run` | met |
 
 The design has one level, so timing across levels does not apply.
 
@@ -56,33 +62,43 @@ The RTL is frozen at commit dccaf1c (stated in `doc/interface.rst`). From
 there on an RTL change needs a reason from a report, a review or a failing
 test. No routed result so far calls for one. The worst setup miss runs from
 ``u_return/rotate_word`` through the rotate network into the staging file,
-where the launching gated branch is clocked 58 ps after the capturing one
-and a few single-strength cells drive 14 to 22 fF; both are layout matters.
-The place4 run met timing with the frozen RTL at 16 ps of margin.
+as in route2. Global routing repaired those paths to +0.1 ps on its
+estimates, and the routed parasitics and the clock tree's spread took that
+back. Placement met timing with the frozen RTL at 5.7 ps of margin.
 
 ### Open items that the table does not show
 
-* Detailed routing does not converge in a working session: its rounds take 20
-  to 30 minutes on 89,586 cells and 42,831 violations fall only to about
-  6,000 after four. The cell count is the first thing to bring down. Hold was
-  repaired to a 20 ps margin after the clock tree, which added about 20,000
-  buffers, and the SRAMs are clocked up to 50 ps after their flops, which
-  makes their inputs need more.
-* Gates at the trunk taps and a trunk on M6 and M7 with a double rule, as the
-  architecture describes, were not built. The flow's tree builder places its
-  own tree, and seven trials of its settings are in
-  `runs/route1_clock_tree.rst`.
-* Global routing repairs timing with the fence released, which leaves new
-  staging buffers outside it; before fill they leave the fence's group. A
-  repair step of the project's own, with the fence's legalization, would
-  keep them in.
-* The ECO stage (`make eco`, `flow/eco.tcl`) is written and has not run yet.
-* Mutant 14 (one snapshot synchronizer stage unreset) changes only when a
-  snapshot request pending over a core reset is seen, by one cycle, and the
-  interface gives no bound that a test could hold it to. Mutant 94 (bit 20 of
-  the dropped-response counter) needs a million stray responses.
-* The flops-by-unit table in `doc/plan.rst` was written for the RTL before
-  dccaf1c and has not been counted again.
+* The `clk` tree is the main open item. The latest sinks are the deepest
+  gated branches, whose gates are reached at about 190 to 280 ps with two or
+  three levels of the builder's tree below them, and on the routed SPEF the
+  registers spread over 71 ps against 34 ps at placement. One line buffer
+  SRAM's feed wire came 90 ps later routed than estimated. Three attempts
+  are recorded (route2's tree; SLVT with gates at their registers and
+  balancing in route3; gates beside the root and smaller clusters as trials
+  in `runs/route3_clock_tree.rst`). Gates at trunk taps with their branches
+  built as listed clock nets, and a trunk on M6 and M7 with a double rule,
+  were not built.
+* The ECO stage (`make eco`, `flow/eco.tcl`) has run once, on route3's
+  routed database. Its timing on extracted parasitics matched the sign-off's
+  (-44.64 and -15.94 ps), and it buffered 41 nets for slew, resized 53 cells
+  for setup and added 85 hold buffers, but it was killed for lack of memory
+  in its detailed routing, which ran beside a sign-off run
+  (`runs/route3_closure.rst`). It has not completed, so `make signoff` signs
+  off the flow's layout unless told otherwise.
+* Mutant 94 of the sign-off (bit 20 of the dropped-response counter) needs
+  a million stray responses, far too long for the bench runs of
+  `design.json`, so the sign-off still counts it as a survivor. Its test,
+  `test=counters`, runs in `make bench-long` (about a minute with the build)
+  and in `make test`, and fails on a copy of the RTL with the mutation
+  (`runs/tests_m4.rst`). Mutant 14 (one snapshot synchronizer stage unreset)
+  is caught by `test=resets`, since `doc/interface.rst` gives the edge at
+  which a capture held over a core reset is taken, so the sign-off's mutant
+  check catches 30 of 30 and 19 of 20.
+* The flops-by-unit table in `doc/plan.rst` is generated by
+  `scripts/flops_by_unit.py` from the frozen RTL (10,719 flops). Route2's
+  final netlist held 387 flops fewer than its synthesized one, and where
+  they were removed has not been traced.
+* The hand-off views and `doc/integration.rst` still carry route2's figures.
 * The shift mode's port budgets (4 ns on every port) sit in the project's
   toml, since the locked limits give none for shift.
 
@@ -112,12 +128,13 @@ Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI set, about 20 minutes: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the layout target check with its broken-input test |
-| `make signoff` | the whole flow to GDS (about 3 hours on 8 threads in route2, 81 minutes of it detailed routing), then `signoff run` and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state` |
+| `make test` | the CI set, about 20 minutes: `signoff run --only lock,design,bench,mutants,coverage`, the long bench run (`make bench-long`), the flow through global placement with its checks, `signoff run --early` on the placed database, and the layout target check with its broken-input test |
+| `make signoff` | the whole flow to GDS (about 3 hours in route3 on 8 threads, with detailed routing on 14 for 87 minutes), then `signoff run` and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state`; `SIGNOFF_LAYOUT=base_eco` signs off the ECO stage's layout instead |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage |
 | `make report-bad`, `make gate-bad` | the project's scripts failing on broken inputs |
 | `make layout-picture` | a PNG of the streamed layout |
-| `make eco` | the timing ECO on the routed design (written, not run yet) |
+| `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode; about 6 minutes on 2 threads in route2), their check against the routed design (about 13 minutes), and the check failing on broken views; `doc/integration.rst` explains them |
+| `make eco` | the ECO stage: slew, setup and hold repair on the routed design's extracted parasitics, with the touched nets routed again |
 | `make model` | both Murphi models (outside CI, about 3 minutes); `make model-faults` shows each seeded fault caught |
 
 `build/` holds every product and is never committed. Each flow stage reruns
