@@ -183,7 +183,8 @@ Sign-off
 The first run of it also failed on the pending rows of route2 that no longer
 had anything under them (rtl, drc and lvs) and on the figures recorded from
 route2. The rows were replaced with route3's and the run was repeated with
-``--record``.
+``--record``, which ended ``SIGNOFF OPEN sabah_lsu (not signed off): 24
+passed; open: routing, slack, clocks, electrical``.
 
 .. list-table::
    :header-rows: 1

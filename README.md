@@ -21,10 +21,11 @@ detailed routing run to its end, and through the whole sign-off, and is
 the fence, cell and layer targets. It still misses setup by 44.6 ps and
 hold by 15.9 ps, and the `clk` tree reaches its latest sink in 431.9 ps
 against the 350 ps cap. Every miss stands in `signoff/pending` with its
-figure. Figures below come from commit 52cfa11 (RTL of commit dccaf1c,
-frozen), from the runs named in the last column; `signoff run` is the full
-sign-off of route3's routed layout before the ECO stage, recorded in
-`runs/signoff.csv`. `runs/runs.csv` has every run and `runs/*.rst` their
+figure, so `signoff run` ends SIGNOFF OPEN with 24 checks passed and
+routing, slack, clocks and electrical open. Figures below come from commit
+52cfa11 (RTL of commit dccaf1c, frozen), from the runs named in the last
+column; `signoff run` is the full sign-off of route3's routed layout before
+the ECO stage, recorded in `runs/signoff.csv`. `runs/runs.csv` has every run and `runs/*.rst` their
 records; route3 is recorded in `runs/route3_closure.rst`.
 
 | target | limit | measured | run | state |
