@@ -170,10 +170,11 @@ proc balance_delay {pin count name} {
 }
 
 # Balance the gated branches against the register tree
-# Each branch, below a clock gate or the register tree's root, takes the mean
-# arrival of its leaves. Every branch that comes more than a buffer's delay
-# before the latest gets a chain of delay buffers ahead of its gate, or ahead
-# of the register tree's root, in two rounds.
+# Each branch, below a clock gate or the register tree's root, is placed at
+# the middle of its earliest and latest leaf. Every branch whose middle comes
+# more than a buffer's delay (24 ps) before the latest gets a chain of delay
+# buffers ahead of its gate, or ahead of the register tree's root, in two
+# rounds.
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
   set branches {}

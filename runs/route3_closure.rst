@@ -246,9 +246,14 @@ The three routing markers sit between wires and the pin shapes of the two
 bank 1 SRAMs, two of them on the same pin (index 256) of both macros. They
 stayed through the router's last 58 rounds.
 
+The hand-off views were built from route3's database and the SPEF of this
+sign-off run (``make views views-check`` with ``VIEWS_SPEF`` and
+``VIEWS_SIGNOFF`` set, 13 minutes on 4 threads): 33 of 33 check items
+passed, port timing within 1.60 ps at SS and 1.58 ps at FF.
+
 What was not done: the ECO stage's result was not signed off in this run
-(see below), the hand-off views were not rebuilt from route3, and the
-clock tree's gated branches were not rebuilt with gates at the trunk taps.
+(see below), the integration notes keep route2's figures, and the clock
+tree's gated branches were not rebuilt with gates at the trunk taps.
 
 ECO stage
 ---------

@@ -15,28 +15,6 @@ proc report_flow_list {config name} {
   return $value
 }
 
-# Find the edge of a sink's clock pin that launches data
-# Sinks of one master share the answer, so it is kept by master.
-proc report_active_edge {pin} {
-  set cell [[$pin instance] cell]
-  set key "[$cell name]/[regsub {.*/} [get_full_name $pin] {}]"
-  if {[info exists ::report_edges($key)]} {
-    return $::report_edges($key)
-  }
-  set active ""
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] eq "Reg Clk to Q"} {
-      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-      break
-    }
-  }
-  $edges finish
-  set ::report_edges($key) $active
-  return $active
-}
-
 # Trace a clock pin back to the nearest clock gate or the port
 # Buffers and inverters are passed and counted. Anything else ends the trace
 # at that cell. Each driver on the way is kept for the parasitics check.

@@ -1,13 +1,17 @@
 # Port timing and clock latency of the routed netlist
 
 source [file join [file dirname [info script]] views_lib.tcl]
+source [file join [file dirname [info script]] .. report_lib.tcl]
 
 proc routed_edge_latencies {clock} {
   set clock_object [sta::find_clock $clock]
   set late {}
   set early {}
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-    set edge [routed_active_edge $pin]
+    set edge [report_active_edge $pin]
+    if {$edge eq ""} {
+      set edge rise
+    }
     set edge_time [sta::time_sta_ui [$clock_object time $edge]]
     lappend late [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
     lappend early [expr {[get_property $pin arrival_min_$edge] - $edge_time}]
@@ -16,21 +20,6 @@ proc routed_edge_latencies {clock} {
     error "no register is clocked by $clock"
   }
   return [list $late $early]
-}
-
-# Find the edge of a clock pin that launches data
-proc routed_active_edge {pin} {
-  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-  set active rise
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] eq "Reg Clk to Q"} {
-      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-      break
-    }
-  }
-  $edges finish
-  return $active
 }
 
 proc routed_latency_lines {channel label clock} {

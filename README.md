@@ -99,7 +99,13 @@ back. Placement met timing with the frozen RTL at 5.7 ps of margin.
   `scripts/flops_by_unit.py` from the frozen RTL (10,719 flops). Route2's
   final netlist held 387 flops fewer than its synthesized one, and where
   they were removed has not been traced.
-* The hand-off views and `doc/integration.rst` still carry route2's figures.
+* `doc/integration.rst` still carries route2's figures. The views were
+  built again from route3's database and its sign-off SPEF into a scratch
+  folder, and `make views-check` passed 33 of 33 items there (port timing
+  within 1.6 ps of the routed design at SS and FF, clk insertion in the
+  Liberty 275.8 to 403.3 ps without derates and port driver); the default
+  `make views` inputs point at `build/signoff/full`, which has no route3
+  sign-off yet.
 * The shift mode's port budgets (4 ns on every port) sit in the project's
   toml, since the locked limits give none for shift.
 
