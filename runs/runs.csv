@@ -28,3 +28,4 @@ route3_cts,2026-12-20 16:25,8,clock tree with balancing on the timer's arrivals 
 route3_grt,2026-12-20 16:50,8,global routing with the project's repair,0.12,0,5.66,0,,32277,56.0,71186,route3_closure.rst
 route3,2026-12-20 18:30,8,routed to the router's last round (3 violations) and streamed; full sign-off,-44.6,-1812,-15.9,0,3,32277,56.0,71186,route3_closure.rst
 route3_eco,2026-12-20 18:57,8,ECO stage killed in detailed routing (out of memory beside a sign-off run),-44.6,-1812,-15.9,,,,,,route3_closure.rst
+views_route3,2026-12-20 20:10,8,hand-off views from route3 and their check against the routed design (33 of 33),,,,,,,,,route3_closure.rst
