@@ -630,13 +630,21 @@ it cannot run or read.
      - 65,213
      -
 
-The flow's netlist holds 10,720 flops, one more than the RTL count (in
-``lsu_return``), and 65,247 cells with the 34 clock gates, which is the
-synthesis figure of route2. The final netlist of route2 holds 10,333 flops,
-so 387 were removed between synthesis and routing, and where has not been
-traced. The cells are about 30% above the planned 50,000. The line buffer's
-fill and read registers, the staging file with its ports, the line assembly
-in ``lsu_store`` and the two address units make up most of them.
+The flow's netlist of route2 holds 10,720 flops, one more than the RTL count
+(in ``lsu_return``), and 65,247 cells with the 34 clock gates. Route3's
+synthesis, with its register arrays mapped to named flops, holds 10,718. The
+flow's floorplan step removes unused logic (``Removed 875 unused instances``
+in ``2_1_floorplan.log``), and among it 387 flops whose outputs reach
+nothing. Listing the flops of route3's synthesis and floorplan databases
+gives bits 136 to 255 of each of the lane map's three prefetch entries (360
+flops, since at 8 lanes an entry fills only bits 0 to 135 of the SRAM word)
+and bits 11 to 19 of each of the request queue's three prefetch entries (27
+flops). Route3's final netlist holds 10,331 flops. Route2's final netlist
+also held 387 flops fewer than its synthesis, and its floorplan step removed
+932 unused instances, but its flops were not listed. The cells are about 30%
+above the planned 50,000. The line buffer's fill and read registers, the
+staging file with its ports, the line assembly in ``lsu_store`` and the two
+address units make up most of them.
 
 Floorplan
 ---------

@@ -155,5 +155,14 @@ export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)
 # the flow's estimates left, puts stray staging cells back into the fence and
 # routes the touched nets again.
 export ECO_TCL = $(PROJECT_DIR)/flow/eco.tcl
+export ECO_EXTRACT_TCL = $(PROJECT_DIR)/flow/eco_extract.tcl
+export ECO_ROUTE_TCL = $(PROJECT_DIR)/flow/eco_route.tcl
+export ECO_LIB_TCL = $(PROJECT_DIR)/flow/eco_lib.tcl
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# Clock leaf buffers whose worst sink edge at SS passes this (ps) are moved
+# and sized up. Route3's worst clock pins were 70.4 ps at SS for 67.9 at TT
+# (limit 60 at TT); 55 at SS takes every net that came within 5 ps of it.
+export ECO_CLOCK_SLEW = 55
+# The last round of the ECO's detailed routing
+export ECO_ROUTE_END_ITERATION = 20

@@ -52,7 +52,7 @@ volatile = re.compile(r"^(RESULTS_|LOG_DIR|OBJECTS_DIR|REPORTS_DIR|WORK_HOME|NUM
 detail = re.compile(r"(RESIZE|DETAIL_PLACE|DETAIL_PLACEMENT|DPO|SETUP_|TNS_|SKIP_|MAX_REPAIR|CAP_MARGIN|SLEW_MARGIN|EARLY_SIZING|MATCH_CELL|BUFFER)")
 synthesis = {"DESIGN_NAME", "PLATFORM", "CORNER", "LIB_FILES", "ADDITIONAL_LIBS", "SYNTH_SCRIPT", "DFF_LIB_FILE", "DFF_MAP_FILE"}
 stitching = {"SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_BUFFER"}
-own = {"FLOW_SDC": "cts", "TREE_SDC": "cts", "FENCE_RELEASE_TCL": "cts", "SCAN_ENABLE_TREE_TCL": "cts", "CLOCK_GATES_TCL": "cts", "CLOCK_BALANCE_TCL": "cts", "CLOCK_LEAF_WINDOW": "cts", "CLOCK_LEAF_DELAY_CELL": "cts", "SRAM_CLOCK_TCL": "cts", "SCAN_RESTITCH_TCL": "cts", "SRAM_CLOCK_OFFSET": "cts", "GRT_HOLD_SLACK_MARGIN": "grt", "ECO_TCL": "eco", "ECO_SETUP_MARGIN": "eco", "ECO_HOLD_MARGIN": "eco"}
+own = {"FLOW_SDC": "cts", "TREE_SDC": "cts", "FENCE_RELEASE_TCL": "cts", "SCAN_ENABLE_TREE_TCL": "cts", "CLOCK_GATES_TCL": "cts", "CLOCK_BALANCE_TCL": "cts", "CLOCK_LEAF_WINDOW": "cts", "CLOCK_LEAF_DELAY_CELL": "cts", "SRAM_CLOCK_TCL": "cts", "SCAN_RESTITCH_TCL": "cts", "SRAM_CLOCK_OFFSET": "cts", "GRT_HOLD_SLACK_MARGIN": "grt", "ECO_TCL": "eco", "ECO_EXTRACT_TCL": "eco", "ECO_ROUTE_TCL": "eco", "ECO_LIB_TCL": "eco", "ECO_SETUP_MARGIN": "eco", "ECO_HOLD_MARGIN": "eco", "ECO_CLOCK_SLEW": "eco", "ECO_ROUTE_END_ITERATION": "eco"}
 def stage(name):
     if name == "SDC_FILE":
         return "synth"
@@ -154,10 +154,18 @@ final: route
 
 # Repair the routed design and stream it again
 # The ECO runs in a flow variant of its own, which starts from copies of the
-# routed results, so the flow's final database stays as it was.
+# routed results, so the flow's final database stays as it was. Extraction
+# runs in a session of its own (flow/eco_extract.tcl), and detailed routing
+# runs on the machine's routing thread count, since it runs alone.
 ORFS_ECO = $(ORFS_PLACE) FLOW_VARIANT=$(ECO_VARIANT)
+# Route in detail, again in a new session after each stop on a pin without
+# access point, whose net the next attempt unroutes (flow/eco_route.tcl)
+ECO_ROUTE_ATTEMPTS = 4
+ECO_ROUTE = ( for attempt in $(shell seq $(ECO_ROUTE_ATTEMPTS)); do rm -f $(ECO_RESULTS)/eco_route_retry; \
+  $(ORFS_ECO) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_3_eco_route_$$attempt && break; \
+  test -f $(ECO_RESULTS)/eco_route_retry || exit 1; done ) && test -f $(ECO_RESULTS)/6_1_fill.odb
 eco: final
-	$(call flow_stage,eco,$(call flow_from,eco,$(FLOW_STAGES)),rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/sabah_lsu/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/sabah_lsu/$(ECO_VARIANT) && mkdir -p $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT) && cp -r $(FLOW_WORK)/objects/asap7/sabah_lsu/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT)/ && cp $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v) $(ECO_RESULTS)/ && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco && $(ORFS_ECO) do-6_final.sdc do-6_report do-gds)
+	$(call flow_stage,eco,$(call flow_from,eco,$(FLOW_STAGES)),rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/sabah_lsu/$(ECO_VARIANT) $(FLOW_WORK)/reports/asap7/sabah_lsu/$(ECO_VARIANT) && mkdir -p $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT) && cp -r $(FLOW_WORK)/objects/asap7/sabah_lsu/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/asap7/sabah_lsu/$(ECO_VARIANT)/ && cp $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v) $(ECO_RESULTS)/ && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_1_eco_extract && $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_2_eco && $(ECO_ROUTE) && $(ORFS_ECO) do-6_final.sdc do-6_report do-gds)
 
 # Check the globally placed design as CI does
 flow-ci: global-place

@@ -1,6 +1,6 @@
 # Gate-level simulations
 
-GATE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+GATE_NETLIST ?= $(SIGNOFF_RESULTS)/6_final.v
 GATE_WORK = $(CURDIR)/build/gate
 GATE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 

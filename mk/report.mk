@@ -1,6 +1,6 @@
 # Clock and layout reports of a routed run
 
-REPORT_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+REPORT_DATABASE ?= $(SIGNOFF_RESULTS)/6_final.odb
 REPORT_PARASITICS ?= $(wildcard $(basename $(REPORT_DATABASE)).spef)
 REPORT_FOLDER = $(CURDIR)/build/reports
 
@@ -25,7 +25,7 @@ report-bad:
 	  tests/report_bad.sh
 
 # Draw the streamed layout
-LAYOUT_GDS ?= $(FLOW_RESULTS)/6_final.gds
+LAYOUT_GDS ?= $(SIGNOFF_RESULTS)/6_final.gds
 LAYOUT_PICTURE ?= $(REPORT_FOLDER)/layout.png
 layout-picture:
 	@mkdir -p $(REPORT_FOLDER)

@@ -1,8 +1,10 @@
 # Hand-off views
 
-VIEWS_RESULTS ?= $(FLOW_RESULTS)
-VIEWS_SPEF ?= $(CURDIR)/build/signoff/full/parasitics
-VIEWS_SIGNOFF ?= $(CURDIR)/build/signoff/full
+# The views come from the layout that make signoff judges, with the SPEF that
+# its sign-off run extracted
+VIEWS_RESULTS ?= $(SIGNOFF_RESULTS)
+VIEWS_SPEF ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics
+VIEWS_SIGNOFF ?= $(CURDIR)/$(SIGNOFF_OUT)
 VIEWS_OUT ?= $(CURDIR)/build/views
 VIEWS_THREADS = 2
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
@@ -84,3 +86,17 @@ views-check: views
 # The cases reuse the routed measurements of the last views-check.
 views-bad: views
 	VIEWS_OUT=$(VIEWS_OUT) VIEWS_CHECK='$(VIEWS_CHECK)' VIEWS_LIB_SS=$(VIEWS_LIB_SS) VIEWS_LIB_FF=$(VIEWS_LIB_FF) tests/views_bad.sh
+
+# Print the integration guide's tables from the views
+# The summary only reads an existing views folder, so it never starts a rebuild.
+.PHONY: views-summary views-summary-bad
+VIEWS_RUN_NAME ?=
+views-summary:
+	$(if $(VIEWS_RUN_NAME),,$(error VIEWS_RUN_NAME must name the run of the views, such as route3))
+	$(PYTHON_EXE) scripts/views/summarize_views.py --views $(VIEWS_OUT) --run $(VIEWS_RUN_NAME) > $(VIEWS_OUT)/summary.rst.tmp
+	mv $(VIEWS_OUT)/summary.rst.tmp $(VIEWS_OUT)/summary.rst
+	@echo "views-summary: $(VIEWS_OUT)/summary.rst"
+
+# Show the summary failing on broken views
+views-summary-bad:
+	VIEWS_OUT=$(VIEWS_OUT) PYTHON_EXE=$(PYTHON_EXE) tests/summarize_views_bad.sh

@@ -136,12 +136,13 @@ Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI set, about 20 minutes: `signoff run --only lock,design,bench,mutants,coverage`, the long bench run (`make bench-long`), the flow through global placement with its checks, `signoff run --early` on the placed database, and the layout target check with its broken-input test |
-| `make signoff` | the whole flow to GDS (about 3 hours in route3 on 8 threads, with detailed routing on 14 for 87 minutes), then `signoff run` and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state`; `SIGNOFF_LAYOUT=base_eco` signs off the ECO stage's layout instead |
+| `make signoff` | the whole flow to GDS (about 3 hours in route3 on 8 threads, with detailed routing on 14 for 87 minutes), then the ECO stage (`make eco`), `signoff run` on the ECO's layout and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state`; `SIGNOFF_LAYOUT=base` signs off the flow's layout instead, and `SIGNOFF_FLAGS=--record` or `--release` is passed to `signoff run` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage |
 | `make report-bad`, `make gate-bad` | the project's scripts failing on broken inputs |
 | `make layout-picture` | a PNG of the streamed layout |
 | `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode; about 6 minutes on 2 threads in route2), their check against the routed design (about 13 minutes), and the check failing on broken views; `doc/integration.rst` explains them |
-| `make eco` | the ECO stage: slew, setup and hold repair on the routed design's extracted parasitics, with the touched nets routed again |
+| `make eco` | the ECO stage (`flow/eco_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`): clock leaf buffers moved and sized up, setup and hold repair on the routed design's extracted parasitics, and the touched nets routed again |
+| `make views-summary VIEWS_RUN_NAME=...`, `make views-summary-bad` | the integration guide's outline, pin, strap, clock and Liberty tables printed from the views, and the summary failing on broken views |
 | `make model` | both Murphi models (outside CI, about 3 minutes); `make model-faults` shows each seeded fault caught |
 
 `build/` holds every product and is never committed. Each flow stage reruns
