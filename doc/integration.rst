@@ -10,19 +10,24 @@ ports do, cycle by cycle, is specified in the interface document, *Sabah-LSU
 interface*, and is not repeated here.
 
 Every figure below names the run that produced it. The views and figures come
-from the routed run ``route2``, which is not signed off (see the README and
-``runs/route2_first_pass.rst``), and they will be refreshed from a later run.
+from the routed run ``route3``, which is not signed off (see the README and
+``runs/route3_closure.rst``). Its setup, hold and slew misses are listed
+there, and they bear on the margins below.
 Figures that rest on the SRAM macros' typical-only models are marked as
 estimates.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database in
-``build/flow/results/asap7/sabah_lsu/base`` and the sign-off parasitics in
-``build/signoff/full/parasitics``. Set ``VIEWS_RESULTS`` and ``VIEWS_SPEF`` to
-take them from another run. ``make views-check`` holds the views to the
-routed design (``runs/views_route2.rst``).
+``make views`` builds the hand-off views from the layout that ``make
+signoff`` judges (``build/flow/results/asap7/sabah_lsu/base``) and the
+parasitics of its sign-off run (``build/signoff/full/parasitics``). Set
+``VIEWS_RESULTS`` and ``VIEWS_SPEF`` to take them from another run. ``make
+views-check`` holds the views to the routed design (``runs/views_route2.rst``
+for the check itself, and 33 of 33 items within 1.6 ps on route3's views,
+``runs/route3_closure.rst``). ``make views-summary`` prints the outline, pin,
+strap, clock and Liberty tables of this guide from a views folder
+(``scripts/views/summarize_views.py``).
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +76,8 @@ first, as ``views_match_names`` in ``scripts/views/views_lib.tcl`` does.
 Outline and orientation
 -----------------------
 
-The macro is 184.194 um wide and 184.14 um tall (33,917 um2), with its origin
-at the lower left corner (route2). Ten instances take 0.339 mm2. The LEF gives
+The macro is 184.086 um wide and 183.87 um tall (33,848 um2), with its origin
+at the lower left corner (route3). Ten instances take 0.338 mm2. The LEF gives
 no symmetry, so place every instance in R0. Another orientation would move
 the interfaces off the edges that the shader core expects and the supply pins
 off the chip's strap grid.
@@ -82,7 +87,7 @@ Pins
 
 Every signal pin is 0.24 um long and as wide as its layer's minimum width,
 and it touches the outline. Positions along the edge are measured from the
-macro's origin (route2).
+macro's origin (route3).
 
 .. list-table::
    :header-rows: 1
@@ -96,28 +101,28 @@ macro's origin (route2).
      - west
      - M4, M6
      - 576
-     - y 37.9 to 139.1
+     - y 37.9 to 139.0
    * - ``wb_*``
      - east
      - M4, M6
      - 275
-     - y 131.4 to 180.8
+     - y 131.3 to 180.5
    * - ``l1_req_valid``, ``l1_req_ready``, ``l1_req_write``, ``l1_req_id``,
        ``l1_req_addr``
      - south
      - M5, M7
      - 52
-     - x 13.0 to 43.3
+     - x 13.1 to 43.9
    * - ``l1_rsp_*``
      - south
      - M5, M7
      - 521
-     - x 62.6 to 119.6
+     - x 63.2 to 120.3
    * - ``l1_req_be``, ``l1_req_data``
      - south
      - M5, M7
      - 576
-     - x 120.8 to 182.0
+     - x 121.5 to 181.8
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - north
      - M5, M7
@@ -137,13 +142,13 @@ macro's origin (route2).
      - north
      - M5, M7
      - 88
-     - x 97.9 to 176.2
+     - x 97.8 to 176.1
 
 Supply pins and the chip grid
 -----------------------------
 
 The supply pins are the macro's own M9 straps, 1.6 um wide, running from y
-2.151 to 181.989 um. Each rail repeats every 21.6 um (route2).
+2.151 to 181.719 um. Each rail repeats every 21.6 um (route3).
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +193,7 @@ the clock pin driven ideally, as ``write_timing_model`` sees the block. The
 clock report times the same tree with the SDC's 5% derates and the BUFx4 that
 the SDC puts on each clock port.
 
-.. list-table:: Insertion delay from the clock pin (route2)
+.. list-table:: Insertion delay from the clock pin (route3)
    :header-rows: 1
 
    * - figure
@@ -196,48 +201,49 @@ the SDC puts on each clock port.
      - ``clk`` FF
      - ``hclk`` SS
      - ``hclk`` FF
-   * - view, earliest to latest sink
-     - 249.6 to 339.3 ps
-     - 165.5 to 242.5 ps
-     - 81.4 to 90.5 ps
-     - 52.3 to 60.0 ps
+   * - view, earliest to latest sink, rise and fall
+     - 275.8 to 450.2 ps
+     - 199.1 to 359.6 ps
+     - 70.5 to 90.3 ps
+     - 49.7 to 61.3 ps
    * - clock report, 5% OCV, port driven, latest arrival of each sink
-     - 305.8 to 389.2 ps
+     - 304.2 to 431.9 ps
      -
-     - 102.8 to 108.8 ps
+     - 89.6 to 99.0 ps
      -
    * - skew in the clock report
-     - 83.4 ps
+     - 127.7 ps
      -
-     - 5.9 ps
+     - 9.3 ps
      -
    * - mean register arrival, sign-off
-     - 316.0 ps
-     - 205.6 ps
-     - 98.2 ps
-     - 61.8 ps
+     - 343.9 ps
+     - 247.4 ps
+     - 87.0 ps
+     - 59.6 ps
 
-The mean register arrival at TT is 245.2 ps for ``clk`` and 75.0 ps for
-``hclk`` (route2 sign-off).
+The view's figures are the larger of rise and fall, and the fall values are
+the larger ones for every clock. The mean register arrival at TT is 280.3 ps
+for ``clk`` and 68.9 ps for ``hclk`` (route3 sign-off).
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS,
 so that the macro's registers meet the register file and the L1 on the
-spine. Route2 misses both (389.2 ps and 83.4 ps), and its latest sinks are
-the four line buffer SRAMs (374.2 to 389.2 ps). Balance the chip's tree so
-that each instance's ``clk`` pin leads the register file's and the L1's
-clock pins by the macro's mean register arrival, 316.0 ps at SS in route2.
-The port budgets below count from that same mean, so the macro's ports and
-its neighbours then share one clock edge. Treat ``hclk`` the same way with
-98.2 ps.
+spine. Route3 misses both (431.9 ps and 127.7 ps). Its latest sink is the
+bank 0 low line buffer SRAM, and its registers arrive between 339.0 and
+409.7 ps. Balance the chip's tree so that each instance's ``clk`` pin leads
+the register file's and the L1's clock pins by the macro's mean register
+arrival, 343.9 ps at SS in route3. The port budgets below count from that
+same mean, so the macro's ports and its neighbours then share one clock
+edge. Treat ``hclk`` the same way with 87.0 ps.
 
 OpenSTA uses the view's clock tree path only while clocks are ideal. It then
 moves the capturing edge at the macro's clock pin earlier by the path (by
-249.6 ps in a setup check at SS, route2). Once your tree is built and clocks
+249.6 ps in a setup check at SS in route2, whose view was read this way). Once your tree is built and clocks
 are propagated, every arc of the view counts from the edge at the pin. OpenROAD's ``clock_tree_synthesis``
 takes the path as the pin's insertion unless you give
 ``-no_insertion_delay``. Check which of the rise and fall values your tree
-builder uses, since the fall values are larger (375.9 ps for the latest
-``clk`` sink at SS, route2).
+builder uses, since the fall values are larger (450.2 ps for the latest
+``clk`` sink at SS, route3).
 
 Port timing
 -----------
@@ -290,9 +296,10 @@ The Liberty views hold the functional mode only. ``scan_en`` is constant
 there, so it has no arcs, and shift timing must be closed with the ``shift``
 SDC on the netlist and SPEF. The table gives the range of the views' arcs by
 interface. Setup and hold count from the clock edge at the macro's pin, so
-they include the insertion above, and clock to output is read at 5 fF.
+they include the insertion above. Clock to output is read as a timer reads
+the view, at 5 fF plus the output pin's own capacitance.
 
-.. list-table:: Liberty arcs by interface (route2)
+.. list-table:: Liberty arcs by interface (route3)
    :header-rows: 1
 
    * - ports
@@ -303,40 +310,40 @@ they include the insertion above, and clock to output is read at 5 fF.
      - hold FF
      - clock to output FF
    * - ``iss_*``
-     - -109 to 117 ps
-     - 102 to 173 ps
-     - 465 to 470 ps
-     - -103 to 36 ps
-     - 100 to 149 ps
-     - 310 ps
+     - -159 to 137 ps
+     - 136 to 237 ps
+     - 569 to 582 ps
+     - -143 to 43 ps
+     - 133 to 187 ps
+     - 367 ps
    * - ``wb_*``
-     - 136 ps
-     - 131 to 165 ps
-     - 391 to 493 ps
-     - 48 to 49 ps
-     - 133 to 147 ps
-     - 245 to 311 ps
+     - 21 to 54 ps
+     - 179 to 210 ps
+     - 517 to 623 ps
+     - -33 to -21 ps
+     - 174 to 185 ps
+     - 336 to 390 ps
    * - ``l1_req_*``
-     - 92 to 119 ps
-     - 182 to 191 ps
-     - 402 to 513 ps
-     - 30 to 50 ps
-     - 145 to 154 ps
-     - 251 to 309 ps
+     - 35 to 53 ps
+     - 180 to 182 ps
+     - 502 to 727 ps
+     - -23 to -8 ps
+     - 171 to 174 ps
+     - 331 to 445 ps
    * - ``l1_rsp_*``
-     - -183 to 42 ps
-     - 112 to 221 ps
-     - 458 to 460 ps
-     - -142 to 1 ps
-     - 111 to 170 ps
-     - 287 to 290 ps
+     - -194 to -45 ps
+     - 89 to 239 ps
+     - 568 to 576 ps
+     - -167 to -59 ps
+     - 124 to 190 ps
+     - 378 to 379 ps
    * - ``ahb_*``
-     - 111 to 450 ps
-     - -130 to 24 ps
-     - 202 to 303 ps
-     - 54 to 230 ps
-     - -56 to 20 ps
-     - 117 to 166 ps
+     - 173 to 481 ps
+     - -211 to -23 ps
+     - 267 to 380 ps
+     - 86 to 253 ps
+     - -90 to 7 ps
+     - 150 to 207 ps
 
 ``write_timing_model`` sets the SDC's derates aside, so the views carry no
 on-chip variation. On the ports that the view check times, the block's own 5%
@@ -384,10 +391,10 @@ Scan
 The macro holds 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Hook
 each pair to your test controller's chain n, with ``scan_en`` from the test
 controller's shift enable. Chains 0 to 14 are on ``clk`` and hold 673 or 674
-flops, and chain 15 is on ``hclk`` and holds 208 flops (route2,
+flops, and chain 15 is on ``hclk`` and holds 208 flops (route3,
 ``make scan-shift``). Every scan flop inverts, since it has only an
-inverted output, so chain 0, with an odd number of flops, delivers its data
-inverted at ``scan_out[0]`` and the others deliver it true. Shift at up to 100 MHz on both clocks, from one tester clock, with
+inverted output, so chains 0, 5 and 10, with 673 flops each, deliver their
+data inverted at ``scan_out`` and the others deliver it true. Shift at up to 100 MHz on both clocks, from one tester clock, with
 ``scan_en`` held at 1, so that a load takes 674 cycles (6.74 us). Hold
 ``scan_en`` at 0 in functional operation. The synchronizers are in no chain.
 See *Sabah-LSU interface*, section Scan.
@@ -395,18 +402,18 @@ See *Sabah-LSU interface*, section Scan.
 Power and IR drop
 -----------------
 
-On the testbench's sustained workload at TT, route2's sign-off puts the macro
-at 52.5 mW (0.88 mW of it leakage and 5.3 mW in the clock tree), so ten
-instances draw about 525 mW. Sign-off counts 31.8 mW of the 52.5 mW in the six
+On the testbench's sustained workload at TT, route3's sign-off puts the macro
+at 53.8 mW (0.96 mW of it leakage and 8.6 mW in the clock tree), so ten
+instances draw about 538 mW. Sign-off counts 31.8 mW of the 53.8 mW in the six
 SRAM macros, whose power comes from their typical-only models, so these
 figures are estimates.
 
 The specification allows 3% static IR drop on each rail, from the chip's
-supply to the cells, and the drops of the chip grid and the macro add. Route2's
+supply to the cells, and the drops of the chip grid and the macro add. Route3's
 sign-off measures the macro alone, fed ideally at its M9 pins, with 2 mW for
 each SRAM as the specification sets it.
 
-.. list-table:: Static IR drop at TT, 0.7 V (route2 sign-off)
+.. list-table:: Static IR drop at TT, 0.7 V (route3 sign-off)
    :header-rows: 1
 
    * - rail
@@ -414,15 +421,15 @@ each SRAM as the specification sets it.
      - left for the chip grid
      - worst point in the macro
    * - ``VDD``
-     - 2.10% (14.7 mV)
-     - 0.90% (6.3 mV)
+     - 2.11% (14.8 mV)
+     - 0.89% (6.2 mV)
      - request queue register file, (6.3, 19.1) um
    * - ``VSS``
-     - 1.06% (7.4 mV)
-     - 1.94% (13.6 mV)
-     - request queue register file, (6.3, 18.7) um
+     - 1.10% (7.7 mV)
+     - 1.90% (13.3 mV)
+     - clock tree load cell ``clkload8``, (101.8, 126.9) um
 
-The plan gives the macro 1.5% of each rail and the chip the other 1.5%. Route2
+The plan gives the macro 1.5% of each rail and the chip the other 1.5%. Route3
 uses more than its share on ``VDD``, so until a later run brings it down, the
-chip grid must hold its own ``VDD`` drop to the macro's M9 pins within 0.90%.
+chip grid must hold its own ``VDD`` drop to the macro's M9 pins within 0.89%.
 These drops rest on the SRAMs' assumed 2 mW each and are estimates.

@@ -35,12 +35,28 @@ remove_fillers
 source [file join [file dirname $::env(FENCE_TCL)] route_prepare.tcl]
 global_route -start_incremental
 
+# Keep the delay cells for hold repair
+# Slew is not repaired here. With the SPEF read, the repair sees the nets
+# that it adds without wires: it drove 46 um wires with BUFx2 and took HB1xp67
+# as a wire buffer, which left slews of 0.8 to 1.0 ns once routed, and a
+# placement estimate under the SPEF stops it with EST-0104
+# (runs/route3_eco.rst).
+set delay_cells [get_lib_cells HB*]
+set_dont_use $delay_cells
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
 # Move and size up clock buffers whose sink edges are slow
 # Route3's slowest clock pins (68 ps at TT, at most 60) hung on leaf buffers
 # that sat at one end of their sinks: clkbuf_balance_1_169 at x 98 um drove
 # 11 flops spread from x 98 to 145 um. Each buffer whose worst sink edge at
 # the slow corner passes ECO_CLOCK_SLEW goes to the middle of its sinks'
-# box and one size up, before the data repairs see the changed arrivals.
+# box and one size up. This comes after the data repairs, which estimate a
+# changed net by routing it globally: with the clock nets changed first, hold
+# repair spent over 15 minutes in the global router on them.
 set ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
 set worst {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -98,19 +114,6 @@ dict for {name found} $worst {
 }
 puts "ECO clock: $clock_moves leaf buffers moved"
 
-# Keep the delay cells for hold repair
-# Slew is not repaired here. With the SPEF read, the repair sees the nets
-# that it adds without wires: it drove 46 um wires with BUFx2 and took HB1xp67
-# as a wire buffer, which left slews of 0.8 to 1.0 ns once routed, and a
-# placement estimate under the SPEF stops it with EST-0104
-# (runs/route3_eco.rst).
-set delay_cells [get_lib_cells HB*]
-set_dont_use $delay_cells
-
-# Repair setup, then hold
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 eco_report repaired
 source [file join [file dirname $::env(FENCE_TCL)] place_legalize.tcl]
 detailed_placement

@@ -36,7 +36,10 @@ ORFS_PLACE = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # stage before it, so an edit restarts the flow where it takes effect. A
 # variable belongs to the first stage that ORFS's variables.yaml gives it, and
 # one that the file does not list belongs to the floorplan. The SDC and the
-# files beside it belong to the netlist database, not to Yosys.
+# files beside it belong to the netlist database, not to Yosys. Make passes
+# its command line down to ORFS, so the sign-off, report, gate and view
+# variables that make signoff sets are left out, or each would rerun the flow
+# from the floorplan.
 define FLOW_KEY_PROGRAM
 import hashlib, os, re, sys, yaml
 values_file, flow_home, project, synth_dont_use, order = sys.argv[1:6]
@@ -48,7 +51,7 @@ for line in open(values_file):
     match = re.match(r"\s*(\w+)=(.*)$$", line.rstrip("\n"))
     if match:
         values[match.group(1)] = match.group(2)
-volatile = re.compile(r"^(RESULTS_|LOG_DIR|OBJECTS_DIR|REPORTS_DIR|WORK_HOME|NUM_CORES|ISSUE_|UNSET_|COMMAND_LINE|KLAYOUT|GDS_FINAL|GDS_MERGED|TIME_|MAKE|DESIGN_CONFIG|FLOW_VARIANT|YOSYS_DEPENDENCIES|SDC_FILE_CLOCK_PERIOD)")
+volatile = re.compile(r"^(RESULTS_|LOG_DIR|OBJECTS_DIR|REPORTS_DIR|WORK_HOME|NUM_CORES|ISSUE_|UNSET_|COMMAND_LINE|KLAYOUT|GDS_FINAL|GDS_MERGED|TIME_|MAKE|DESIGN_CONFIG|FLOW_VARIANT|YOSYS_DEPENDENCIES|SDC_FILE_CLOCK_PERIOD|SIGNOFF_|VIEWS_|REPORT_DATABASE|REPORT_PARASITICS|GATE_|LAYOUT_)")
 detail = re.compile(r"(RESIZE|DETAIL_PLACE|DETAIL_PLACEMENT|DPO|SETUP_|TNS_|SKIP_|MAX_REPAIR|CAP_MARGIN|SLEW_MARGIN|EARLY_SIZING|MATCH_CELL|BUFFER)")
 synthesis = {"DESIGN_NAME", "PLATFORM", "CORNER", "LIB_FILES", "ADDITIONAL_LIBS", "SYNTH_SCRIPT", "DFF_LIB_FILE", "DFF_MAP_FILE"}
 stitching = {"SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_BUFFER"}

@@ -8,8 +8,9 @@ SIGNOFF_STEPS = signoff-run clock-report layout-report scan-shift four-state
 
 .PHONY: signoff signoff-run
 
-# Sign off the ECO stage's layout, or the flow's with SIGNOFF_LAYOUT=$(FLOW_VARIANT)
-SIGNOFF_LAYOUT ?= $(ECO_VARIANT)
+# Sign off the flow's layout, or the ECO stage's with SIGNOFF_LAYOUT=$(ECO_VARIANT)
+# The ECO's layout of route3 times worse than the flow's (runs/route3_eco.rst).
+SIGNOFF_LAYOUT ?= $(FLOW_VARIANT)
 SIGNOFF_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(SIGNOFF_LAYOUT)
 SIGNOFF_STAGE = $(if $(filter $(ECO_VARIANT),$(SIGNOFF_LAYOUT)),eco,final)
 

@@ -27,5 +27,14 @@ route3_place,2026-12-20 15:32,8,detailed placement with repair (new synthesis na
 route3_cts,2026-12-20 16:25,8,clock tree with balancing on the timer's arrivals and repair,-1.99,-2.23,10.79,,,32277,,69945,route3_closure.rst
 route3_grt,2026-12-20 16:50,8,global routing with the project's repair,0.12,0,5.66,0,,32277,56.0,71186,route3_closure.rst
 route3,2026-12-20 18:30,8,routed to the router's last round (3 violations) and streamed; full sign-off,-44.6,-1812,-15.9,0,3,32277,56.0,71186,route3_closure.rst
-route3_eco,2026-12-20 18:57,8,ECO stage killed in detailed routing (out of memory beside a sign-off run),-44.6,-1812,-15.9,,,,,,route3_closure.rst
+route3_eco,2026-12-20 18:57,8,ECO stage: extraction in the routing session rewrote the wires; router at 1.17 million violations and 31.7 GB when killed,-44.6,-1812,-15.9,,,,,,route3_eco.rst
 views_route3,2026-12-20 20:10,8,hand-off views from route3 and their check against the routed design (33 of 33),,,,,,,,,route3_closure.rst
+route3_eco2,2026-12-20 21:22,8,ECO stage: Tcl error in the clock step (escaped net names),-44.6,-1812,-15.9,,,,,,route3_eco.rst
+route3_eco3,2026-12-20 21:40,8,ECO stage: router stopped on DRT-1231 (u_line_buffer/fill_data[254]/SE),-44.6,-1812,-15.9,,,,,,route3_eco.rst
+route3_eco4,2026-12-20 22:13,8,ECO stage: pin_access unrouting and a retry in the same session; stale markers; stopped,-44.6,-1812,-15.9,,5588,,,,route3_eco.rst
+route3_eco5,2026-12-20 23:15,8,ECO stage routed; HB1xp67 slew buffers; worse than route3 on its own extraction,-564.7,-118868,-55.3,,3,32277,,,route3_eco.rst
+route3_eco6,2026-12-21 00:12,8,ECO stage routed; BUFx2 slew buffers; worse than route3,-385.1,-97753,-49.4,,5,32277,,,route3_eco.rst
+route3_eco7,2026-12-21 00:22,8,ECO stage: placement estimate under the SPEF refused (EST-0104),-44.6,-1812,-15.9,,,,,,route3_eco.rst
+route3_eco8,2026-12-21 00:52,8,ECO stage stopped in hold repair (global routing of moved clock nets),-44.6,-1812,-15.9,,,,,,route3_eco.rst
+route3_eco9,2026-12-21 01:00,8,ECO stage stopped in hold repair (wire model set again),-44.6,-1812,-15.9,,,,,,route3_eco.rst
+route3_eco10,2026-12-21 01:50,8,ECO stage routed without slew repair; worse than route3 (moved clock leaves and rerouted long nets),-239.9,-36803,-55.3,,3,32277,,,route3_eco.rst
