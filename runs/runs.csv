@@ -38,3 +38,4 @@ route3_eco7,2026-12-21 00:22,8,ECO stage: placement estimate under the SPEF refu
 route3_eco8,2026-12-21 00:52,8,ECO stage stopped in hold repair (global routing of moved clock nets),-44.6,-1812,-15.9,,,,,,route3_eco.rst
 route3_eco9,2026-12-21 01:00,8,ECO stage stopped in hold repair (wire model set again),-44.6,-1812,-15.9,,,,,,route3_eco.rst
 route3_eco10,2026-12-21 01:50,8,ECO stage routed without slew repair; worse than route3 (moved clock leaves and rerouted long nets),-239.9,-36803,-55.3,,3,32277,,,route3_eco.rst
+release_1.0,2026-12-21 02:47,8,make signoff --release at the release commit: SIGNOFF FAIL under the release bars (routing; slack; clocks; electrical); figures equal to route3,-44.6,-1812,-15.9,0,3,32277,56.0,71186,release_1.0.rst

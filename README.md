@@ -31,10 +31,12 @@ layout is the release layout and `make signoff` signs it off. `runs/runs.csv`
 has every run and `runs/*.rst` their records; route3 is recorded in
 `runs/route3_closure.rst`.
 
-This is release 1.0 of the macro, described in `doc/release_1.0.rst`, with
-the views that `make views` builds and the integration guide
-`doc/integration.rst`. It is released with the misses below, not signed
-off.
+This is release 1.0 of the macro (commit 65ef1a7), described in
+`doc/release_1.0.rst`, with the views that `make views` builds and the
+integration guide `doc/integration.rst`. It is released with the misses
+below, not signed off: `make signoff SIGNOFF_FLAGS=--release` at the release
+commit ends SIGNOFF FAIL with routing, slack, clocks and electrical failed
+and every figure equal to route3's recorded sign-off (`runs/release_1.0.rst`).
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
