@@ -151,9 +151,9 @@ export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/fill_prepare.tcl
 export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)
 
 # Repair the routed design
-# The ECO stage times the routed design on extracted parasitics, repairs what
-# the flow's estimates left, puts stray staging cells back into the fence and
-# routes the touched nets again.
+# The ECO stage repairs setup and hold on the routed design's extracted
+# parasitics, moves and sizes up clock leaf buffers with slow sink edges,
+# legalizes inside the staging fence and routes the touched nets again.
 export ECO_TCL = $(PROJECT_DIR)/flow/eco.tcl
 export ECO_EXTRACT_TCL = $(PROJECT_DIR)/flow/eco_extract.tcl
 export ECO_ROUTE_TCL = $(PROJECT_DIR)/flow/eco_route.tcl

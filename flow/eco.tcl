@@ -1,9 +1,9 @@
 # Timing ECO on the routed design
 #
 # Reads the parasitics that eco_extract.tcl wrote in a session of its own,
-# since extraction rewrites the wires that the router reads later. Clock leaf
-# buffers with slow sink edges are moved and sized up, then setup and hold
-# are repaired on the extracted parasitics, and the nets of new, moved or
+# since extraction rewrites the wires that the router reads later. Setup and
+# hold are repaired on the extracted parasitics, then clock leaf buffers with
+# slow sink edges are moved and sized up, and the nets of new, moved or
 # resized cells are unrouted and routed globally again. eco_route.tcl routes
 # them in detail.
 
@@ -21,7 +21,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
 }
 
-source [file join [file dirname $::env(ECO_TCL)] eco_lib.tcl]
+source $::env(ECO_LIB_TCL)
 eco_report before
 
 # Note every cell and its place

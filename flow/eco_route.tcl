@@ -73,7 +73,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Report the result on fresh parasitics
 # Extraction rewrites the wires, so it runs after the database is written.
-source [file join [file dirname $::env(ECO_TCL)] eco_lib.tcl]
+source $::env(ECO_LIB_TCL)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_after.spef

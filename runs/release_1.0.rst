@@ -30,3 +30,11 @@ entered the floorplan's key. Both runs were stopped. The second had rerun
 floorplan, placement and detailed placement, and its results were byte for
 byte those of route3 (``cmp`` on every file of the variant), so the flow
 repeats exactly at 8 threads. The key now leaves those variables out.
+
+After the release commit landed, ``make views views-check`` with its
+default inputs (route3's layout and the release run's parasitics in
+``build/signoff/full``) rebuilt the views in 11 min 30 s and passed 33 of 33
+items: port timing within 1.60 ps of the routed design at SS and 1.58 ps at
+FF, and the clock report's figures (304.2, 368.5 and 431.9 ps for ``clk``)
+found again. ``make views-summary`` on those views printed the same tables
+as on the scratch route3 views that ``doc/integration.rst`` was written from.

@@ -39,3 +39,6 @@ route3_eco8,2026-12-21 00:52,8,ECO stage stopped in hold repair (global routing 
 route3_eco9,2026-12-21 01:00,8,ECO stage stopped in hold repair (wire model set again),-44.6,-1812,-15.9,,,,,,route3_eco.rst
 route3_eco10,2026-12-21 01:50,8,ECO stage routed without slew repair; worse than route3 (moved clock leaves and rerouted long nets),-239.9,-36803,-55.3,,3,32277,,,route3_eco.rst
 release_1.0,2026-12-21 02:47,8,make signoff --release at the release commit: SIGNOFF FAIL under the release bars (routing; slack; clocks; electrical); figures equal to route3,-44.6,-1812,-15.9,0,3,32277,56.0,71186,release_1.0.rst
+release_try1,2026-12-21 01:55,8,make signoff --release stopped: SIGNOFF_FLAGS on the command line changed the floorplan's key and the flow started again,,,,,,,,,release_1.0.rst
+release_try2,2026-12-21 02:16,8,make signoff --release stopped in the tree stage: REPORT_DATABASE and GATE_NETLIST changed the floorplan's key; floorplan and placement came out byte-identical to route3,,,,,,,,,release_1.0.rst
+views_release,2026-12-21 03:05,8,hand-off views from route3 and the release run's SPEF with make views views-check defaults (33 of 33),,,,,,,,,release_1.0.rst
