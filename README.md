@@ -97,8 +97,14 @@ back. Placement met timing with the frozen RTL at 5.7 ps of margin.
   were routed again around the kept wires, and the moved clock leaf
   buffers shifted their sinks' arrivals by tens of ps, which the repairs,
   timing the old SPEF, could not see. Slew repair in the ECO session had no
-  estimate for the nets that it added. The runs, their causes and what was
-  not tried are in `runs/route3_eco.rst`.
+  estimate for the nets that it added. The tenth run used the ECO scripts
+  of commit 65ef1a7; commit 71c7343 changed only how they find their shared
+  procs, which makes `make eco` run again. The runs, their causes and what
+  was not tried are in `runs/route3_eco.rst`.
+* The flow's stage keys hash variable values that hold absolute paths, so a
+  checkout at another path than the one that built `build/` reruns every
+  stage. The release run was therefore made in the clean working tree that
+  owns the cache (`runs/release_1.0.rst`).
 * Mutant 94 of the sign-off (bit 20 of the dropped-response counter) needs
   a million stray responses, far too long for the bench runs of
   `design.json`, so the sign-off still counts it as a survivor. Its test,
