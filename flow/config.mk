@@ -168,8 +168,9 @@ export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)
 # The ECO stage swaps cells for masters of the same footprint on the routed
 # design's extracted parasitics, which keeps every wire. Where violations
 # remain and ECO_BUFFERS is 1, it then repairs setup and hold with buffers,
-# moves and sizes up clock leaf buffers with slow sink edges, legalizes
-# inside the staging fence and routes the touched nets again.
+# legalizes the new cells inside the staging fence and routes the touched
+# nets again. Before the data swaps it trims the clk skew by threshold swaps
+# of clock cells (flow/eco_clock.tcl).
 export ECO_TCL = $(PROJECT_DIR)/flow/eco.tcl
 export ECO_EXTRACT_TCL = $(PROJECT_DIR)/flow/eco_extract.tcl
 export ECO_SWAP_TCL = $(PROJECT_DIR)/flow/eco_swap.tcl
@@ -185,11 +186,15 @@ export ECO_HOLD_MARGIN = 5
 export ECO_SWAP_PATHS = 100
 export ECO_SWAP_GAIN = 0.5
 export ECO_SLVT_SHARE = 35
+# Trim the clk skew by threshold swaps of clock cells down to this (ps)
+# The limit is 80 ps at SS (requirements, Targets). Route4's routed tree had
+# 90.5 ps, and a trial of the same swaps reached 77.3 ps at a target of 77.5
+# (runs/route4.rst); 70 leaves room for the sign-off extraction.
+export ECO_CLOCK_TCL = $(PROJECT_DIR)/flow/eco_clock.tcl
+export ECO_SKEW_TARGET = 70
 # Repair with buffers and route again where the swaps leave violations
-export ECO_BUFFERS = 0
-# Clock leaf buffers whose worst sink edge at SS passes this (ps) are moved
-# and sized up. Route3's worst clock pins were 70.4 ps at SS for 67.9 at TT
-# (limit 60 at TT); 55 at SS takes every net that came within 5 ps of it.
-export ECO_CLOCK_SLEW = 55
+# Route4's hold misses are scan hops and SRAM address pins, where no swap
+# pays: they need delay cells (runs/route4.rst).
+export ECO_BUFFERS = 1
 # The last round of the ECO's detailed routing
 export ECO_ROUTE_END_ITERATION = 20

@@ -2,9 +2,10 @@
 
 # Start from the swapped design
 # eco_swap.tcl hands its violations to this repair only with ECO_BUFFERS set
-# to 1. Setup and hold are repaired, clock leaf buffers with slow sink edges
-# are moved and sized up, and the nets of new, moved or resized cells are
-# routed globally again for eco_route.tcl.
+# to 1. Setup and hold are repaired with buffers and sizing, only the new and
+# resized cells are legalized, and the nets of new, moved or resized cells
+# are routed globally again for eco_route.tcl. Clock cells are left as they
+# are: the clock pin slew passed sign-off on route4.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -42,74 +43,29 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Move and size up clock buffers whose sink edges are slow
-# Route3's slowest clock pins (68 ps at TT, at most 60) hung on leaf buffers
-# that sat at one end of their sinks: clkbuf_balance_1_169 at x 98 um drove
-# 11 flops spread from x 98 to 145 um. Each buffer whose worst sink edge at
-# the slow corner passes ECO_CLOCK_SLEW goes to the middle of its sinks'
-# box and one size up. This comes after the data repairs, which estimate a
-# changed net by routing it globally: with the clock nets changed first, hold
-# repair spent over 15 minutes in the global router on them.
-set ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-set worst {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set net [get_nets -quiet -of_objects $pin]
-  if { $net == "" } {
-    continue
-  }
-  set slew [get_property $pin slew_max]
-  set name [get_full_name $net]
-  if { ![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 0] } {
-    dict set worst $name [list $slew [sta::sta_to_db_net $net]]
-  }
-}
-set clock_moves 0
-dict for {name found} $worst {
-  lassign $found slew net
-  if { $slew <= $::env(ECO_CLOCK_SLEW) } {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    }
-  }
-  if { $driver == "" || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.+)$} [[$driver getMaster] getName] -> size flavour] } {
-    puts "ECO clock: $name [format %.1f $slew] ps, driver is not a buffer, left"
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm getInst] ne $driver } {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    }
-  }
-  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
-  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
-  set box [$driver getBBox]
-  $driver setLocation [expr { int($x - [$box getDX] / 2) }] [expr { int($y - [$box getDY] / 2) }]
-  # A fast variant (BUFx4f, BUFx12f) takes the step above its plain size
-  set step [lsearch $ladder $size]
-  if { $step < 0 } {
-    set step [lsearch $ladder [string trimright $size f]]
-  }
-  set next [lindex $ladder [expr { min($step + 1, [llength $ladder] - 1) }]]
-  if { $next ne $size } {
-    $driver swapMaster [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
-  }
-  puts "ECO clock: $name [format %.1f $slew] ps, [$driver getName] $size to $next at\
-    [format %.2f [expr { $x / 1000.0 }]] [format %.2f [expr { $y / 1000.0 }]] um"
-  incr clock_moves
-}
-puts "ECO clock: $clock_moves leaf buffers moved"
-
 eco_report repaired
 source [file join [file dirname $::env(FENCE_TCL)] place_legalize.tcl]
+
+# Legalize only the new and resized cells
+# Every other cell is locked around the detailed placement and free again
+# after it, so that no routed cell moves to make room. This stage's former
+# clock step moved nine H-tree tap buffers on a copy of route4's globally
+# routed design; that step is gone, and the lock keeps the placer from doing
+# the same.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+    && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Unroute the nets of every new, moved or resized cell

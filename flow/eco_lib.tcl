@@ -1,6 +1,7 @@
 # ECO timing summary and cell swaps
 
 source $::env(ECO_REPORT_LIB_TCL)
+source $::env(ECO_CLOCK_TCL)
 
 # Read one SPEF for both corners
 # ASAP7 has one extraction rule set, so both corners read the same SPEF, as
@@ -35,8 +36,9 @@ proc eco_slew_count { name } {
   return $count
 }
 
-# Print the worst slacks and the slew count, and return them
-# Setup is timed at the slow corner and hold at the fast corner. Arrivals
+# Print the worst slacks, the slew count and the clk skew, and return them
+# Setup is timed at the slow corner and hold at the fast corner, and the
+# skew is the clock report's, at the slow corner (eco_clock.tcl). Arrivals
 # are searched again first, because the timer's own worst slack and TNS go
 # stale across swapMaster. After four swaps on the placed design it reported
 # -94.2 ps at the slow corner, where a new search found -51.4 ps.
@@ -46,30 +48,32 @@ proc eco_report { name } {
     setup [sta::worst_slack -corner slow -max] \
     tns [sta::total_negative_slack -corner slow -max] \
     hold [sta::worst_slack -corner fast -min] \
-    slew [eco_slew_count $name]]
+    slew [eco_slew_count $name] \
+    skew [eco_clock_skew]]
   dict with figures {
     puts "ECO $name: setup [format %.2f $setup] ps, hold [format %.2f $hold] ps,\
-      setup TNS [format %.1f $tns] ps, slew violations $slew"
+      setup TNS [format %.1f $tns] ps, slew violations $slew, clk skew [format %.1f $skew] ps"
   }
   return $figures
 }
 
 # Write the figures before and after the ECO side by side
-# Each figure is judged on its own: slacks are better when higher and the
-# slew count when lower.
+# Each figure is judged on its own: slacks are better when higher, and the
+# slew count and the skew when lower.
 proc eco_compare { before after title } {
   set rows {
     setup "setup WNS at slow (ps)" %.2f
     tns "setup TNS at slow (ps)" %.1f
     hold "hold WNS at fast (ps)" %.2f
     slew "slew violations" %d
+    skew "clk skew at slow (ps)" %.1f
   }
   set lines [list $title [format "%-24s %11s %11s %11s  %s" figure before after change result]]
   set better 0
   foreach {key label form} $rows {
     set old [dict get $before $key]
     set new [dict get $after $key]
-    set change [expr { $key eq "slew" ? $old - $new : $new - $old }]
+    set change [expr { $key in {slew skew} ? $old - $new : $new - $old }]
     set shown [format [string map {% %+} $form] [expr { $new - $old }]]
     if { $change > 0 } {
       set result better
@@ -81,7 +85,7 @@ proc eco_compare { before after title } {
     }
     lappend lines [format "%-24s %11s %11s %11s  %s" $label [format $form $old] [format $form $new] $shown $result]
   }
-  lappend lines "better on $better of 4 figures"
+  lappend lines "better on $better of [expr { [llength $rows] / 3 }] figures"
   set stream [open $::env(REPORTS_DIR)/eco_figures.rpt w]
   foreach line $lines {
     puts $line

@@ -11,6 +11,14 @@ set before [eco_report before]
 eco_save_figures $before before
 puts "ECO SLVT share before: [eco_count_slvt]"
 
+# Trim the clk skew first
+# The data swaps that follow then see the clock arrivals that stay.
+set report $::env(REPORTS_DIR)/eco_clock_swaps.rpt
+set stream [open $report w]
+set clock_swaps [eco_clock_swaps $::env(ECO_SKEW_TARGET) $stream]
+close $stream
+puts "ECO: $clock_swaps clock cells swapped, every trial is listed in $report"
+
 # Swap for setup, then for hold
 # Each swap takes a master of the same function and footprint, mostly the
 # same cell in another threshold flavour, so every wire stays as routed and
@@ -26,7 +34,7 @@ puts $stream "result: kept, no gain (under ECO_SWAP_GAIN), hold or setup (refuse
   share (refused at the SLVT limit)"
 set setup_swaps [eco_swap_paths setup $stream]
 set hold_swaps [eco_swap_paths hold $stream]
-set summary "ECO swaps: $setup_swaps for setup, $hold_swaps for hold, SLVT share [eco_count_slvt]\
+set summary "ECO swaps: $clock_swaps for clk skew, $setup_swaps for setup, $hold_swaps for hold, SLVT share [eco_count_slvt]\
   (limit $::env(ECO_SLVT_SHARE)%)"
 puts $stream $summary
 close $stream
