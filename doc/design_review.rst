@@ -228,8 +228,9 @@ misses a fixed requirement, and moderate where it costs margin.
        with the SDC's derate, which is what ``make clock-report`` measures,
        and each path's own early and late clocks are timed by sign-off.
      - route4 ``make clock-report``
-     - the report measures the late arrivals (90.5 ps routed, open for
-       other reasons, see R27 and ``runs/route4.rst``)
+     - the report measures the late arrivals: 90.5 ps on route4's routed
+       SPEF, 68.9 ps after the ECO stage's clock cell swaps
+       (``runs/route4_eco2.rst``)
    * - R22
      - A clone of a clock gate is clocked one level above its registers,
        about 60 ps early, and stands at its registers' middle, so its enable
@@ -264,7 +265,10 @@ misses a fixed requirement, and moderate where it costs margin.
        SRAM inputs take the hold buffers that the offset does not save.
      - sign-off hold at FF in func and shift
      - no SRAM input misses hold on route4's routed SPEF; the lowest SRAM
-       input hold slack is 8.1 ps (bank 1 low)
+       input hold slack is 8.1 ps (bank 1 low). After the ECO stage delayed
+       the SRAM branches for skew and added hold cells, the lowest is
+       4.96 ps at the lane map SRAM's write data, the worst hold endpoint
+       of the signed-off layout (``runs/route4_eco2.rst``)
    * - R25
      - The register file's ``rclk`` and ``wclk`` share one BUFx12, whose
        slew could pass the clock pin limit.
@@ -291,4 +295,6 @@ misses a fixed requirement, and moderate where it costs margin.
      - fails: repair met hold at global routing (+10.9 ps), but on route4's
        routed SPEF 49 hops from ``u_line_buffer/read_line`` into
        ``g_hold`` registers miss by up to 15.2 ps at FF, in func and shift
-       (open, ``runs/route4.rst``)
+       (``runs/route4.rst``). The ECO stage's hold cells (107
+       ``HB4xp67``) met them, and sign-off passed hold at +4.96 ps
+       (``runs/route4_eco2.rst``)

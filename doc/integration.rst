@@ -9,10 +9,14 @@ what you need to place, power, clock, time and test those instances. What the
 ports do, cycle by cycle, is specified in the interface document, *Sabah-LSU
 interface*, and is not repeated here.
 
-Every figure below names the run that produced it. The views and figures come
-from the routed run ``route3``, which is not signed off (see the README and
-``runs/route3_closure.rst``). Its setup, hold and slew misses are listed
-there, and they bear on the margins below.
+Every figure below names the run that produced it. The views come from the
+routed run ``route4_eco2``, which is route4's layout after its second ECO
+stage (``runs/route4_eco2.rst``).
+
+The macro is signed off: ``signoff run`` on this layout ends SIGNOFF PASS,
+and the project's clock report, layout report, scan shift and four-state
+run pass (``runs/route4_eco2.rst``).
+
 Figures that rest on the SRAM macros' typical-only models are marked as
 estimates.
 
@@ -20,12 +24,14 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the layout that ``make
-signoff`` judges (``build/flow/results/asap7/sabah_lsu/base``) and the
-parasitics of its sign-off run (``build/signoff/full/parasitics``). Set
-``VIEWS_RESULTS`` and ``VIEWS_SPEF`` to take them from another run. ``make
-views-check`` holds the views to the routed design (``runs/views_route2.rst``
-for the check itself, and 33 of 33 items within 1.6 ps on route3's views,
-``runs/route3_closure.rst``). ``make views-summary`` prints the outline, pin,
+signoff`` judges (``build/flow/results/asap7/sabah_lsu/base_eco``, the ECO
+stage's layout) and the parasitics of its sign-off run
+(``build/signoff/full/parasitics``). Set ``VIEWS_RESULTS`` and ``VIEWS_SPEF``
+to take them from another run. ``make views-check`` holds the views to the
+routed design (``runs/views_route2.rst`` for the check itself). On
+route4_eco2's views it passed 33 of 33 items, with the port timing of the
+views within 2.23 ps of the routed design at SS and 1.95 ps at FF
+(``runs/route4_eco2.rst``). ``make views-summary`` prints the outline, pin,
 strap, clock and Liberty tables of this guide from a views folder
 (``scripts/views/summarize_views.py``).
 
@@ -77,17 +83,17 @@ Outline and orientation
 -----------------------
 
 The macro is 184.086 um wide and 183.87 um tall (33,848 um2), with its origin
-at the lower left corner (route3). Ten instances take 0.338 mm2. The LEF gives
-no symmetry, so place every instance in R0. Another orientation would move
-the interfaces off the edges that the shader core expects and the supply pins
-off the chip's strap grid.
+at the lower left corner (route4_eco2). Ten instances take 0.338 mm2. The LEF
+gives no symmetry, so place every instance in R0. Another orientation would
+move the interfaces off the edges that the shader core expects and the supply
+pins off the chip's strap grid.
 
 Pins
 ----
 
 Every signal pin is 0.24 um long and as wide as its layer's minimum width,
 and it touches the outline. Positions along the edge are measured from the
-macro's origin (route3).
+macro's origin (route4_eco2).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +112,7 @@ macro's origin (route3).
      - east
      - M4, M6
      - 275
-     - y 131.3 to 180.5
+     - y 131.4 to 180.5
    * - ``l1_req_valid``, ``l1_req_ready``, ``l1_req_write``, ``l1_req_id``,
        ``l1_req_addr``
      - south
@@ -148,7 +154,7 @@ Supply pins and the chip grid
 -----------------------------
 
 The supply pins are the macro's own M9 straps, 1.6 um wide, running from y
-2.151 to 181.719 um. Each rail repeats every 21.6 um (route3).
+2.151 to 181.719 um. Each rail repeats every 21.6 um (route4_eco2).
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +199,7 @@ the clock pin driven ideally, as ``write_timing_model`` sees the block. The
 clock report times the same tree with the SDC's 5% derates and the BUFx4 that
 the SDC puts on each clock port.
 
-.. list-table:: Insertion delay from the clock pin (route3)
+.. list-table:: Insertion delay from the clock pin (route4_eco2)
    :header-rows: 1
 
    * - figure
@@ -202,39 +208,46 @@ the SDC puts on each clock port.
      - ``hclk`` SS
      - ``hclk`` FF
    * - view, earliest to latest sink, rise and fall
-     - 275.8 to 450.2 ps
-     - 199.1 to 359.6 ps
-     - 70.5 to 90.3 ps
-     - 49.7 to 61.3 ps
+     - 200.7 to 297.4 ps
+     - 140.7 to 222.2 ps
+     - 70.2 to 92.1 ps
+     - 49.9 to 62.3 ps
    * - clock report, 5% OCV, port driven, latest arrival of each sink
-     - 304.2 to 431.9 ps
+     - 228.0 to 297.0 ps
      -
-     - 89.6 to 99.0 ps
+     - 89.5 to 101.0 ps
      -
    * - skew in the clock report
-     - 127.7 ps
+     - 68.9 ps
      -
-     - 9.3 ps
+     - 11.4 ps
+     -
+   * - mean arrival in the clock report
+     - 255.7 ps
+     -
+     - 93.7 ps
      -
    * - mean register arrival, sign-off
-     - 343.9 ps
-     - 247.4 ps
+     - 237.1 ps
+     - 168.4 ps
      - 87.0 ps
      - 59.6 ps
 
 The view's figures are the larger of rise and fall, and the fall values are
-the larger ones for every clock. The mean register arrival at TT is 280.3 ps
-for ``clk`` and 68.9 ps for ``hclk`` (route3 sign-off).
+the larger ones for every clock. The mean register arrival at TT is
+192.4 ps for ``clk`` and 68.9 ps for ``hclk`` (route4_eco2 sign-off).
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS,
 so that the macro's registers meet the register file and the L1 on the
-spine. Route3 misses both (431.9 ps and 127.7 ps). Its latest sink is the
-bank 0 low line buffer SRAM, and its registers arrive between 339.0 and
-409.7 ps. Balance the chip's tree so that each instance's ``clk`` pin leads
-the register file's and the L1's clock pins by the macro's mean register
-arrival, 343.9 ps at SS in route3. The port budgets below count from that
-same mean, so the macro's ports and its neighbours then share one clock
-edge. Treat ``hclk`` the same way with 87.0 ps.
+spine. Both clocks of route4_eco2 meet them, ``clk`` with 297.0 ps and
+68.9 ps and ``hclk`` with 101.0 ps and 11.4 ps. The latest ``clk`` sink is a
+line buffer register (``u_line_buffer/read_line[462]``), and the earliest is
+the bank 1 high line buffer SRAM at 228.0 ps. Balance the chip's tree so
+that each instance's ``clk`` pin leads the register file's and the L1's
+clock pins by the macro's mean register arrival, 237.1 ps at SS in
+route4_eco2's sign-off. The port budgets below count from that mean
+arrival at the macro's registers, so the macro's ports and its neighbours
+then share one clock edge. Treat ``hclk`` the same way with 87.0 ps.
 
 OpenSTA uses the view's clock tree path only while clocks are ideal. It then
 moves the capturing edge at the macro's clock pin earlier by the path (by
@@ -242,8 +255,8 @@ moves the capturing edge at the macro's clock pin earlier by the path (by
 are propagated, every arc of the view counts from the edge at the pin. OpenROAD's ``clock_tree_synthesis``
 takes the path as the pin's insertion unless you give
 ``-no_insertion_delay``. Check which of the rise and fall values your tree
-builder uses, since the fall values are larger (450.2 ps for the latest
-``clk`` sink at SS, route3).
+builder uses, since the fall values are larger (297.4 ps for the latest
+``clk`` sink at SS, route4_eco2).
 
 Port timing
 -----------
@@ -299,7 +312,7 @@ interface. Setup and hold count from the clock edge at the macro's pin, so
 they include the insertion above. Clock to output is read as a timer reads
 the view, at 5 fF plus the output pin's own capacitance.
 
-.. list-table:: Liberty arcs by interface (route3)
+.. list-table:: Liberty arcs by interface (route4_eco2)
    :header-rows: 1
 
    * - ports
@@ -310,48 +323,49 @@ the view, at 5 fF plus the output pin's own capacitance.
      - hold FF
      - clock to output FF
    * - ``iss_*``
-     - -159 to 137 ps
-     - 136 to 237 ps
-     - 569 to 582 ps
-     - -143 to 43 ps
-     - 133 to 187 ps
-     - 367 ps
+     - -84 to 131 ps
+     - 42 to 146 ps
+     - 380 to 388 ps
+     - -83 to 48 ps
+     - 72 to 123 ps
+     - 247 ps
    * - ``wb_*``
-     - 21 to 54 ps
-     - 179 to 210 ps
-     - 517 to 623 ps
-     - -33 to -21 ps
-     - 174 to 185 ps
-     - 336 to 390 ps
+     - 145 to 176 ps
+     - 54 to 96 ps
+     - 387 to 493 ps
+     - 35 to 47 ps
+     - 79 to 96 ps
+     - 249 to 300 ps
    * - ``l1_req_*``
-     - 35 to 53 ps
-     - 180 to 182 ps
-     - 502 to 727 ps
-     - -23 to -8 ps
-     - 171 to 174 ps
-     - 331 to 445 ps
+     - 103 to 123 ps
+     - 131 to 141 ps
+     - 389 to 539 ps
+     - 41 to 43 ps
+     - 104 to 112 ps
+     - 238 to 314 ps
    * - ``l1_rsp_*``
-     - -194 to -45 ps
-     - 89 to 239 ps
-     - 568 to 576 ps
-     - -167 to -59 ps
-     - 124 to 190 ps
-     - 378 to 379 ps
+     - -118 to 18 ps
+     - 29 to 157 ps
+     - 433 to 441 ps
+     - -102 to -22 ps
+     - 76 to 125 ps
+     - 262 to 265 ps
    * - ``ahb_*``
-     - 173 to 481 ps
-     - -211 to -23 ps
-     - 267 to 380 ps
-     - 86 to 253 ps
-     - -90 to 7 ps
-     - 150 to 207 ps
+     - 144 to 460 ps
+     - -181 to 10 ps
+     - 258 to 363 ps
+     - 68 to 240 ps
+     - -73 to 25 ps
+     - 148 to 201 ps
 
 ``write_timing_model`` sets the SDC's derates aside, so the views carry no
 on-chip variation. On the ports that the view check times, the block's own 5%
-derates add 17 to 34 ps to setup, hold and clock to output on ``clk`` and 8 to
-25 ps on ``hclk`` at SS (route2, ``runs/views_route2.rst``). Keep that margin at the chip, or derate the
-views' arcs there. Every port is registered, so no arc of the views passes
-through an SRAM, but the macro's internal timing around the SRAMs rests on
-their typical-only models with a 10% derate, and is an estimate.
+derates add 16 to 29 ps to setup, hold and clock to output on ``clk`` and 10
+to 29 ps on ``hclk`` at SS (route4_eco2, ``make views-check``). Keep that
+margin at the chip, or derate the views' arcs there. Every port is
+registered, so no arc of the views passes through an SRAM, but the macro's
+internal timing around the SRAMs rests on their typical-only models with a
+10% derate, and is an estimate.
 
 Resets
 ------
@@ -391,7 +405,7 @@ Scan
 The macro holds 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Hook
 each pair to your test controller's chain n, with ``scan_en`` from the test
 controller's shift enable. Chains 0 to 14 are on ``clk`` and hold 673 or 674
-flops, and chain 15 is on ``hclk`` and holds 208 flops (route3,
+flops, and chain 15 is on ``hclk`` and holds 208 flops (route4_eco2,
 ``make scan-shift``). Every scan flop inverts, since it has only an
 inverted output, so chains 0, 5 and 10, with 673 flops each, deliver their
 data inverted at ``scan_out`` and the others deliver it true. Shift at up to 100 MHz on both clocks, from one tester clock, with
@@ -402,18 +416,18 @@ See *Sabah-LSU interface*, section Scan.
 Power and IR drop
 -----------------
 
-On the testbench's sustained workload at TT, route3's sign-off puts the macro
-at 53.8 mW (0.96 mW of it leakage and 8.6 mW in the clock tree), so ten
-instances draw about 538 mW. Sign-off counts 31.8 mW of the 53.8 mW in the six
-SRAM macros, whose power comes from their typical-only models, so these
-figures are estimates.
+On the testbench's sustained workload at TT, route4_eco2's sign-off puts the
+macro at 48.8 mW (0.88 mW of it leakage and 3.7 mW in the clock network), so
+ten instances draw about 488 mW. Sign-off counts 31.8 mW of the 48.8 mW in
+the six SRAM macros, whose power comes from their typical-only models, so
+these figures are estimates.
 
 The specification allows 3% static IR drop on each rail, from the chip's
-supply to the cells, and the drops of the chip grid and the macro add. Route3's
-sign-off measures the macro alone, fed ideally at its M9 pins, with 2 mW for
+supply to the cells, and the drops of the chip grid and the macro add.
+Route4_eco2's sign-off measures the macro alone, fed ideally at its M9 pins, with 2 mW for
 each SRAM as the specification sets it.
 
-.. list-table:: Static IR drop at TT, 0.7 V (route3 sign-off)
+.. list-table:: Static IR drop at TT, 0.7 V (route4_eco2 sign-off)
    :header-rows: 1
 
    * - rail
@@ -421,15 +435,15 @@ each SRAM as the specification sets it.
      - left for the chip grid
      - worst point in the macro
    * - ``VDD``
-     - 2.11% (14.8 mV)
-     - 0.89% (6.2 mV)
+     - 2.10% (14.7 mV)
+     - 0.90% (6.3 mV)
      - request queue register file, (6.3, 19.1) um
    * - ``VSS``
-     - 1.10% (7.7 mV)
-     - 1.90% (13.3 mV)
-     - clock tree load cell ``clkload8``, (101.8, 126.9) um
+     - 1.05% (7.4 mV)
+     - 1.95% (13.6 mV)
+     - request queue register file, (6.3, 18.7) um
 
-The plan gives the macro 1.5% of each rail and the chip the other 1.5%. Route3
-uses more than its share on ``VDD``, so until a later run brings it down, the
-chip grid must hold its own ``VDD`` drop to the macro's M9 pins within 0.89%.
+The plan gives the macro 1.5% of each rail and the chip the other 1.5%.
+Route4_eco2 uses more than its share on ``VDD``, so the chip grid must hold
+its own ``VDD`` drop to the macro's M9 pins within 0.90%.
 These drops rest on the SRAMs' assumed 2 mW each and are estimates.

@@ -64,3 +64,8 @@ route4,2026-12-21 14:58,8,routed with no marker after eight rounds and streamed;
 route4_eco,2026-12-21 14:35,8,ECO stage: 4 same-footprint swaps on the routed SPEF; setup -3.31 to +6.47 ps; hold and slew unchanged; no routing,6.47,0,-15.25,0,,32277,54.2,68045,route4.rst
 route4_skew_trial,2026-12-21 14:55,8,trial on a copy of route4's routed database: 16 clock tree cells swapped SLVT to LVT; clk skew 90.5 to 77.3 ps at 296.0 ps; hold 0.02 ps worse; not in the flow,-3.34,-6.04,-15.27,,,,,,route4.rst
 route4_eco_signoff,2026-12-21 15:15,8,full sign-off of the ECO layout with --record (SIGNOFF FAIL on pending rows of route3 that are now met; hold open),6.467,0,-15.247,0,0,32277,54.2,68045,route4.rst
+route4_eco2_try1,2026-12-21 17:02,8,ECO stage routing attempt 1 (22 clock swaps; 3 setup swaps; 107 hold cells): stopped in round 1 on DRT-1231 at an untouched SE pin,,,,,,32277,,,route4_eco2.rst
+route4_eco2_try2,2026-12-21 17:37,8,ECO stage routing attempt 2: stopped in round 3 (8 violations) on DRT-1231 at an untouched SI pin,,,,,,32277,,,route4_eco2.rst
+route4_eco2,2026-12-21 18:30,8,ECO stage: 22 clock cell swaps (clk skew 90.5 to 68.9 ps); 3 setup swaps; 107 hold cells routed in attempt 3 with 0 violations,10.72,0,4.96,0,0,32277,54.3,68152,route4_eco2.rst
+route4_eco2_signoff,2026-12-21 19:10,8,full sign-off of the second ECO layout with --record and an empty pending list: SIGNOFF PASS (28 passed); clock report; layout report; scan shift and four-state pass,10.722,0,4.96,0,0,32277,54.26,68152,route4_eco2.rst
+route4_eco2_views,2026-12-21 19:05,8,views and views-check from the record run's parasitics: 33 of 33 items,,,,,,,,,route4_eco2.rst

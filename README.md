@@ -18,63 +18,61 @@ columns at the middle, the lane map SRAM on the north edge, the request
 queue's register file in the south-west corner, and the staging register
 file in its fence on the east side beside the return network. The full-size
 picture with counts, the `clk` tree by level and the routed layout are in
-`runs/` (`route4_placement.png`, `route4_clock_tree.png`, `route4.png`).
+`runs/` (`route4_placement.png`, `route4_clock_tree.png`, `route4.png`,
+and `route4_eco2.png` for the signed-off ECO layout).
 
 ## Status
 
 The design goes through the whole flow, from the RTL to a streamed GDS with
-detailed routing run to its end and an ECO of cell swaps, and through the
-whole sign-off, and is **not signed off**. Route4's ECO layout meets setup
-(+6.5 ps at SS) and passes DRC, LVS tracing, the RTL comparison, routing
-with no marker, the slew and capacitance limits, the clock pin slew, the
-fence, cell and layer targets, and the `clk` insertion cap (296.0 ps against
-350 ps). It misses hold at FF by 15.2 ps on 49 scan hops between clock
-leaves, and the `clk` skew limit (90.5 ps against 80 ps). Both misses stand
-in `signoff/pending` with their figures.
+detailed routing run to its end and an ECO stage, and through the whole
+sign-off, and is **signed off**: `signoff run` on the ECO layout of route4
+ends SIGNOFF PASS with 28 checks passed and an empty `signoff/pending`, and
+the project's clock report, layout report, scan shift and four-state run
+pass. Setup is met by 10.7 ps at SS and hold by 5.0 ps at FF, and `clk`
+reaches its latest sink in 297.0 ps with 68.9 ps of skew.
 
-The recorded `signoff run` of the ECO layout read the pending list of
-route3, whose rows for setup, routing, data slew and clock pin slew are now
-met, so it ended SIGNOFF FAIL on those stale rows, with hold open and 24
-checks passed. The stale rows were then removed, and `signoff run` was not
-repeated with the new list. Figures below come from commit 3c39a56 (RTL of
-commit dccaf1c, frozen), from the runs named in the last column; the ECO
-stage ran again at commit b50b6de with the same result.
-`signoff run` is the full sign-off of the ECO stage's layout of route4
-(`make signoff SIGNOFF_FLAGS=--record`), recorded in `runs/signoff.csv`; the
-flow's layout before the ECO is judged in `runs/route4.rst`.
-`runs/runs.csv` has every run and `runs/*.rst` their records.
+Figures below come from route4's flow (commit 3c39a56, RTL of commit
+dccaf1c, frozen) and its second ECO stage (scripts of commit 9ec34a5), from
+the runs named in the last column. `signoff run` is the full sign-off of
+that layout (`make signoff SIGNOFF_FLAGS=--record`), recorded in
+`runs/signoff.csv`. The ECO stage trims the `clk` skew by clock cell swaps,
+swaps data cells for setup and adds 107 hold cells, which it routes
+(`runs/route4_eco2.rst`); the flow's layout before it is judged in
+`runs/route4.rst`. `runs/runs.csv` has every run and `runs/*.rst` their
+records.
 
 Release 1.0 (commit 65ef1a7, `doc/release_1.0.rst`) is route3's layout with
-its views and integration guide, and is not signed off either. Route4 is not
-released: the views and `doc/integration.rst` still describe route3.
+its views and integration guide, and is not signed off. `doc/integration.rst`
+now describes route4's ECO layout, whose views passed `make views-check`
+(33 of 33 items).
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS 0 at sign-off | WNS +6.5 ps, no endpoint misses (the flow's layout before the ECO: -3.3 ps on 2 endpoints, `u_return/rotate_word` into the staging file) | route4 ECO, `signoff run` | met |
-| fabric clock `hclk` | 2,500 ps | inside the figure above | route4 ECO, `signoff run` | met |
-| hold, every mode at TT and FF | 0 ps | -15.2 ps at FF in func and shift, 49 endpoints, scan hops from `u_line_buffer/read_line` into `g_hold` registers; TT met (+2.6 ps) | route4 ECO, `signoff run` | open |
-| insertion delay of `clk` at SS (routed, SPEF) | 350 ps | 296.0 ps at `u_line_buffer/read_line` registers | route4 ECO, `make clock-report` | met |
-| skew of `clk` at SS (routed, SPEF) | 80 ps | 90.5 ps, 205.5 ps (`u_req_queue` register) to 296.0 ps; registers 205.5 to 296.0 ps, macros 208.3 to 251.4 ps | route4 ECO, `make clock-report` | open |
-| insertion delay and skew of `hclk` at SS | 350 ps and 80 ps | 89.2 to 100.6 ps, skew 11.5 ps | route4 ECO, `make clock-report` | met |
-| clock pin slew at TT | 60 ps | 48.9 ps worst | route4 ECO, `signoff run` | met |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | route4 ECO, `signoff run` | met |
-| routing on M1 to M7, supply on M8 and M9, no open or short | locked limits | layers kept, no short or open, no router marker after eight rounds (1 h 25 min on 14 threads) | route4 ECO, `signoff run` | met |
-| LVS tracing of the GDS | no short or open | no short, no open net | route4 ECO, `signoff run` | met |
-| DRC | the kit's deck, no class beyond a stock block's | 0 markers outside the rules that stock blocks break | route4 ECO, `signoff run` | met |
-| static IR drop per rail at 2 mW per SRAM | 3% | 2.10% (14.7 mV), fed at the M9 pins | route4 ECO, `signoff run` | met |
-| power on the workload, TT | reported | 48.8 mW, 31.8 mW of it the SRAMs | route4 ECO, `signoff run` | reported |
-| SLVT share of cells | at most 35% | 858 of 68,045 cells (1.26%) | route4 ECO, `make layout-report` | met |
-| staging fence | fence and every staging cell inside the limits' box (142.0, 30.0) to (182.0, 131.0) um | fence 29.16 x 92.07 um inside the box; 9,903 of 9,903 staging cells inside the fence | route4 ECO, `make layout-report` | met |
-| die area | at most 34,000 um2 | 33,848 um2 | route4 ECO, `signoff run` | met |
-| utilization with macros | 52% at the start, at most 70% routed | 53% placed, 54.2% routed | route4, `make layout-report` | met |
-| scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,315 flops, shift through every chain intact on the final netlist | route4 ECO, `make scan-shift` | met |
-| control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | route4 ECO, `make four-state` | met |
+| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS 0 at sign-off | WNS +10.7 ps, no endpoint misses (`u_return/rotate_word` into the staging file; the flow's layout before the ECO: -3.3 ps on 2 endpoints) | route4 ECO 2, `signoff run` | met |
+| fabric clock `hclk` | 2,500 ps | inside the figure above | route4 ECO 2, `signoff run` | met |
+| hold, every mode at TT and FF | 0 ps | +5.0 ps at FF in func and shift (`u_lane_map` SRAM write data), +18.3 ps at TT | route4 ECO 2, `signoff run` | met |
+| insertion delay of `clk` at SS (routed, SPEF) | 350 ps | 297.0 ps at `u_line_buffer/read_line` registers | route4 ECO 2, `make clock-report` | met |
+| skew of `clk` at SS (routed, SPEF) | 80 ps | 68.9 ps, 228.0 ps (bank 1 high SRAM) to 297.0 ps | route4 ECO 2, `make clock-report` | met |
+| insertion delay and skew of `hclk` at SS | 350 ps and 80 ps | 89.5 to 101.0 ps, skew 11.4 ps | route4 ECO 2, `make clock-report` | met |
+| clock pin slew at TT | 60 ps | 48.9 ps worst | route4 ECO 2, `signoff run` | met |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | route4 ECO 2, `signoff run` | met |
+| routing on M1 to M7, supply on M8 and M9, no open or short | locked limits | layers kept, no short or open, no router marker | route4 ECO 2, `signoff run` | met |
+| LVS tracing of the GDS | no short or open | no short, no open net | route4 ECO 2, `signoff run` | met |
+| DRC | the kit's deck, no class beyond a stock block's | 0 markers outside the rules that stock blocks break | route4 ECO 2, `signoff run` | met |
+| static IR drop per rail at 2 mW per SRAM | 3% | VDD 2.10% (14.7 mV), VSS 1.05%, fed at the M9 pins | route4 ECO 2, `signoff run` | met |
+| power on the workload, TT | reported | 48.8 mW, 31.8 mW of it the SRAMs | route4 ECO 2, `signoff run` | reported |
+| SLVT share of cells | at most 35% | 835 of 68,152 cells (1.23%) | route4 ECO 2, `make layout-report` | met |
+| staging fence | fence and every staging cell inside the limits' box (142.0, 30.0) to (182.0, 131.0) um | fence 29.16 x 92.07 um inside the box; 9,903 of 9,903 staging cells inside the fence | route4 ECO 2, `make layout-report` | met |
+| die area | at most 34,000 um2 | 33,848 um2 | route4 ECO 2, `signoff run` | met |
+| utilization with macros | 52% at the start, at most 70% routed | 53% placed, 54.3% routed | route4 and its ECO 2, `make layout-report` | met |
+| scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,315 flops, shift through every chain intact on the final netlist | route4 ECO 2, `make scan-shift` | met |
+| control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | route4 ECO 2, `make four-state` | met |
 | issue rate on unit-stride word loads held in the window | at least 0.98 of `LANES` per cycle | 8.0 of 8 lanes per cycle (1.0) | bench `test=workload` | met |
 | hit latency of a buffered unit-stride load | at most 12 cycles | 10 cycles | bench `test=latency` | met |
-| cells | planned 50,000, ceiling 100,000 | 64,300 at synthesis, 68,045 routed (taps, fill and decap left out) | route4 | met under the ceiling |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 15 of 15 items; 100% of lines and branches; 30 of 30 and 19 of 20 | CI function step, route4 ECO `signoff run` | met |
-| RTL against the final netlist | every register proved or simulated equal | 7 of 7 items of the `rtl` check | route4 ECO, `signoff run` | met |
-| gate simulation, equivalence, crossings, structure | sign-off checks | every bench run passes on the synthesized and final netlists; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | route4 ECO, `signoff run` | met |
+| cells | planned 50,000, ceiling 100,000 | 64,300 at synthesis, 68,152 routed (taps, fill and decap left out) | route4 ECO 2 | met under the ceiling |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 15 of 15 items; 100% of lines and branches; 30 of 30 and 19 of 20 | CI function step, route4 ECO 2 `signoff run` | met |
+| RTL against the final netlist | every register proved or simulated equal | 7 of 7 items of the `rtl` check | route4 ECO 2, `signoff run` | met |
+| gate simulation, equivalence, crossings, structure | sign-off checks | every bench run passes on the synthesized and final netlists; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | route4 ECO 2, `signoff run` | met |
 
 The design has one level, so timing across levels does not apply.
 
@@ -84,33 +82,23 @@ The RTL is frozen at commit dccaf1c (stated in `doc/interface.rst`). From
 there on an RTL change needs a reason from a report, a review or a failing
 test. No routed result so far calls for one. On route4 the worst setup path
 still runs from ``u_return/rotate_word`` through the rotate network into the
-staging file, but the flow's layout missed it by 3.3 ps and four cell swaps
-of the ECO cleared it, so the select registers were not duplicated.
+staging file, but the flow's layout missed it by 3.3 ps and cell swaps of
+the ECO cleared it, so the select registers were not duplicated.
 
 ### Open items that the table does not show
 
-* Hold at FF is the first open item. Route4's 49 misses are scan hops from
-  ``u_line_buffer/read_line`` registers into the ``SI`` pins of
-  ``u_line_buffer/g_hold`` registers, direct flop to flop, where the launch
-  leaf of the `clk` tree comes up to 74 ps after the capture leaf on the
-  routed parasitics. Global routing had repaired hold to +10.9 ps with its
-  12 ps margin. No cell on these paths can be swapped, so they need hold
-  buffers, which the ECO stage adds only with `ECO_BUFFERS=1` and then
-  routes again. That was not run on route4.
-* The `clk` skew misses by 10.5 ps. The earliest sinks are a few registers
-  under parts of a single leaf and the line buffer's bank 1 SRAMs. A trial
-  on route4's routed database swapped 16 tree cells on those branches from
-  SLVT to LVT masters of the same footprint (two taps, three macro
-  buffers, two single-register clones and their leaves, and five leaves)
-  and gave 77.3 ps at the same 296.0 ps insertion, with setup -3.34 ps
-  (from -3.31) and hold -15.27 ps (from -15.25) on the flow's layout. It is
-  not in the ECO stage, since it leaves hold 0.02 ps worse, and it brings
-  the bank 1 SRAMs level with their registers, not ahead of them
-  (`runs/route4.rst`).
-* The ECO stage's buffer repair (`ECO_BUFFERS=1`) was not run on a routed
-  database. On a copy of route4's global routing its clock step moved nine
-  tap buffers of the H-tree, not leaf buffers, which it must not do before
-  it is used.
+* The ECO stage trims the `clk` skew after routing. The routed tree came
+  to 90.5 ps, and 22 swaps of tree cells on the earliest branches from SLVT
+  to LVT masters of the same footprint brought it to 67.8 ps, and to
+  68.9 ps once the hold cells were routed (`flow/eco_clock.tcl`). The tree
+  itself still gives 90.5 ps on its routed wires, so the flow needs the ECO
+  stage to meet the skew limit.
+* Hold at FF is met by 4.96 ps with the ECO's 5 ps margin, at the lane map
+  SRAM's write data, so the margin came through with nothing to spare.
+* The ECO's router stopped twice with DRT-1231 on scan pins of cells that
+  the ECO did not touch, and the third attempt routed clean. The stage
+  retries up to four times, unrouting the nets of the pins listed so far,
+  and the cause was not found (`runs/route4_eco2.rst`).
 * The trunk rule is made at twice the width by the tree step
   (`flow/cts_tree.tcl`, whose comment still says that the router builds the
   wide wire) and narrowed before detailed routing by `flow/route_trunk.tcl`.
@@ -131,8 +119,6 @@ of the ECO cleared it, so the select registers were not duplicated.
   that the flow drops are traced there: the floorplan step removes unread
   bits of the lane map's and the request queue's prefetch entries (route4:
   10,718 flops synthesized, 10,331 placed).
-* `doc/integration.rst` and the views carry route3's figures (release 1.0);
-  they were not rebuilt from route4.
 * CI misses its 20-minute aim. `make test` runs its function checks beside
   the flow's steps since commit 6a2367b, and `.ci/run` in a clean clone of
   commit b50b6de with an empty `HOME`, on an otherwise idle machine, passed
@@ -174,12 +160,12 @@ Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI set, in two groups side by side: `signoff run --only lock,design,bench,mutants,coverage` and the long bench run (`make bench-long`) in one, the flow through global placement with its checks, `signoff run --early` on the placed database and the layout target check with its broken-input test in the other |
-| `make signoff` | the whole flow to GDS with the ECO stage (route4 on 8 threads: 49 minutes to the tree, 33 to global routing, detailed routing 85 on 14 threads, 11 to the final reports, 18 for the ECO), then `signoff run` (about 45 minutes) and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state`; it judges the ECO stage's layout, or the flow's with `SIGNOFF_LAYOUT=base`, and `SIGNOFF_FLAGS=--record` or `--release` is passed to `signoff run` |
+| `make signoff` | the whole flow to GDS with the ECO stage (route4 on 8 threads: 49 minutes to the tree, 33 to global routing, detailed routing 85 on 14 threads, 11 to the final reports, 1 h 43 min for the ECO stage with its routing), then `signoff run` (about 45 minutes) and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state`; it judges the ECO stage's layout, or the flow's with `SIGNOFF_LAYOUT=base`, and `SIGNOFF_FLAGS=--record` or `--release` is passed to `signoff run` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage |
 | `make report-bad`, `make gate-bad` | the project's scripts failing on broken inputs |
 | `make layout-picture`, `make placement-picture`, `make clock-tree-picture` | PNGs of the streamed layout, of the placed cells by unit (full size and small), and of the `clk` tree's cells by level |
 | `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode; about 6 minutes on 2 threads in route2), their check against the routed design (about 13 minutes), and the check failing on broken views; `doc/integration.rst` explains them |
-| `make eco` | the ECO stage on the routed design's extracted parasitics (`flow/eco_extract.tcl`, `flow/eco_swap.tcl`): cells on the worst setup and hold paths swapped for masters of the same function and footprint (mostly another threshold flavour), so that no wire changes, within the SLVT limit; with `ECO_BUFFERS=1` and violations left, buffer repair and routing of the touched nets follow (`flow/eco.tcl`, `flow/eco_route.tcl`) |
+| `make eco` | the ECO stage on the routed design's extracted parasitics (`flow/eco_extract.tcl`, `flow/eco_swap.tcl`): clock tree cells on the earliest `clk` branches swapped to a slower threshold flavour of the same footprint down to `ECO_SKEW_TARGET` (`flow/eco_clock.tcl`), then cells on the worst setup and hold paths swapped for masters of the same function and footprint within the SLVT limit, so that no wire changes; with `ECO_BUFFERS=1` and violations left, buffer repair with every other cell locked and routing of the touched nets follow (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make views-summary VIEWS_RUN_NAME=...`, `make views-summary-bad` | the integration guide's outline, pin, strap, clock and Liberty tables printed from the views, and the summary failing on broken views |
 | `make model` | both Murphi models (outside CI, about 3 minutes); `make model-faults` shows each seeded fault caught |
 
