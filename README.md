@@ -41,10 +41,11 @@ swaps data cells for setup and adds 107 hold cells, which it routes
 `runs/route4.rst`. `runs/runs.csv` has every run and `runs/*.rst` their
 records.
 
-Release 1.0 (commit 65ef1a7, `doc/release_1.0.rst`) is route3's layout with
-its views and integration guide, and is not signed off. `doc/integration.rst`
-now describes route4's ECO layout, whose views passed `make views-check`
-(33 of 33 items).
+Release 1.1 (`doc/release_1.1.rst`) is this layout, route4_eco2, with its
+views (`make views`, which passed `make views-check` with 33 of 33 items)
+and the integration guide `doc/integration.rst`. Release 1.0 (commit
+65ef1a7, `doc/release_1.0.rst`) was route3's layout and was not signed
+off.
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
