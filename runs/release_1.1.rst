@@ -1,0 +1,36 @@
+Release 1.1: sign-off of the release commit
+===========================================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of the
+release commit deb76c0 at ``/tmp/rel11``, with no local change and
+``build/`` linked to the flow's cache. Every flow stage, ``yosys`` to
+``eco``, reported itself up to date by its key, so the run judged
+route4_eco2's layout (``runs/route4_eco2.rst``). It took 44 min 24 s with
+``signoff run -j 8``::
+
+    signoff run signoff/sabah_lsu.toml -D variant=base -D layout=base_eco --out build/signoff/full -j 8 --release
+    PASS  slack        36 of 36 items passed, 357 s
+    PASS  clocks       16 of 16 items passed, 2193 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sabah_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars nothing may stand open, and ``signoff/pending`` is
+empty. The ``record`` check found the run's figures equal to
+``runs/signoff.csv``, which the recorded sign-off of route4_eco2 wrote, so
+the layout and its sign-off repeat exactly from the committed files. The
+project's scripts in the same run passed 5 of 5::
+
+    PASS  clk_insertion          297.0 ps at u_line_buffer/read_line[462]$_DFF_P_/CLK (at most 350.0 ps)
+    PASS  clk_skew               68.9 ps over all 10119 sinks (at most 80.0 ps)
+    PASS  slvt_share               835 of 68152 logic cells end in _ASAP7_75t_SL, 1.225% (at most 35.0%)
+    SCAN PASS: 16 chains after 3450 shifts
+    FOUR-STATE PASS: no control output unknown from clk edge 4 and hclk edge 2 to clk edge 167
+    signoff: 5 passed, 0 failed
+
+Not applicable: the configuration freezes nothing, the kit has no antenna
+rules, no view is committed for the ``rebuilt`` check, the design has one
+level, and the project lists no fault of its own.
+
+The views of release 1.1 were built and checked from the recorded
+sign-off's parasitics (``runs/route4_eco2.rst``, Views), which this run
+extracted again into ``build/signoff/full``.
