@@ -116,6 +116,51 @@ worse. ``make clock-report`` on the ECO layout's SPEF::
     PASS  hclk_insertion         101.0 ps at u_config/ahb_hreadyout$_SDFF_PP1_/CLK (at most 350.0 ps)
     PASS  hclk_skew              11.4 ps over all 218 sinks (at most 80.0 ps)
 
+Worst setup path
+----------------
+
+The worst setup path at SS, split into its clock skew, cell arcs and net
+delays, on the flow's routed layout (route4) and on the ECO layout, each
+with its own SPEF (``report_checks -format full_clock_expanded -fields
+input_pins``, slow corner). Cell arcs include the load of the wires that
+they drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - route4, flow
+     - route4_eco2
+   * - path
+     - ``u_return/rotate_word[29]`` to staging ``group_data[3][6]``
+     - ``u_return/rotate_word[28]`` to staging ``group_data[3][13]``
+   * - launch and capture clock
+     - 272.8 and 221.0 ps
+     - 270.6 and 226.9 ps
+   * - skew against the path (capture minus launch)
+     - -51.7 ps
+     - -43.8 ps
+   * - cell arcs, clock to output included
+     - 862.3 ps (12 arcs)
+     - 778.6 ps (14 arcs)
+   * - net delays
+     - 55.1 ps
+     - 131.7 ps
+   * - setup time, pessimism removed, uncertainty
+     - -15.2, +11.0, -30.0 ps
+     - -16.2, +11.0, -30.0 ps
+   * - slack
+     - -3.31 ps
+     - +10.72 ps
+
+The launch register hangs on tap 3_3, whose buffer takes 55.7 ps against
+36.3 ps for tap 3_1 above the capture register (14 loads each), and the
+clock arrives 51.7 ps later at the launch than at the capture. The clock swaps slowed quadrant 1_0
+above the capture by 6 ps, and the setup swaps sped up the rotate network's
+cells. The slowest net of the new worst path runs from a BUFx10 with
+40.7 fF of load to ``u_rotate/_7766_/B1``: 72.3 ps, with a 218 ps edge at
+the pin.
+
 Sign-off
 --------
 
