@@ -34,3 +34,29 @@ level, and the project lists no fault of its own.
 The views of release 1.1 were built and checked from the recorded
 sign-off's parasitics (``runs/route4_eco2.rst``, Views), which this run
 extracted again into ``build/signoff/full``.
+
+Views from the release run
+--------------------------
+
+After the release run, ``make views views-check`` with its default inputs
+(the ECO layout and the release run's parasitics in
+``build/signoff/full``) rebuilt the Liberty views, the netlist and the
+SPEF copies and passed 33 of 33 items in 14 min 16 s, with the same port
+timing differences as before (2.23 ps at SS, 1.95 ps at FF).
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 92c3cfe with an empty ``HOME``
+passed, with ``make views-check`` running beside it::
+
+    flow: 4 passed, 0 failed
+    test: 6 passed, 0 failed
+
+    real    18m17.346s
+
+The same steps took 28.1 minutes at commit b50b6de (``runs/route4.rst``).
+Global placement followed the same trace in both runs, but every step was
+slower in the earlier one (synthesis 201 s against 148 s, the floorplan
+151 s against 101 s, global placement 674 s against 445 s), so the
+difference lies in the machine's speed at the time and not in the project.

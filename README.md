@@ -41,9 +41,13 @@ swaps data cells for setup and adds 107 hold cells, which it routes
 `runs/route4.rst`. `runs/runs.csv` has every run and `runs/*.rst` their
 records.
 
-Release 1.1 (`doc/release_1.1.rst`) is this layout, route4_eco2, with its
-views (`make views`, which passed `make views-check` with 33 of 33 items)
-and the integration guide `doc/integration.rst`. Release 1.0 (commit
+Release 1.1 (commit deb76c0, `doc/release_1.1.rst`) is this layout,
+route4_eco2, with its views (`make views`, which passed `make views-check`
+with 33 of 33 items) and the integration guide `doc/integration.rst`.
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of the release
+commit found every flow stage up to date by its key and ended SIGNOFF PASS
+with 29 checks, its record check equal to `runs/signoff.csv`
+(`runs/release_1.1.rst`). Release 1.0 (commit
 65ef1a7, `doc/release_1.0.rst`) was route3's layout and was not signed
 off.
 
@@ -120,13 +124,17 @@ the ECO cleared it, so the select registers were not duplicated.
   that the flow drops are traced there: the floorplan step removes unread
   bits of the lane map's and the request queue's prefetch entries (route4:
   10,718 flops synthesized, 10,331 placed).
-* CI misses its 20-minute aim. `make test` runs its function checks beside
-  the flow's steps since commit 6a2367b, and `.ci/run` in a clean clone of
-  commit b50b6de with an empty `HOME`, on an otherwise idle machine, passed
-  6 of 6 steps in 28.1 minutes. The function group ended after 6 minutes;
-  the flow group set the time, with synthesis 3.9, the floorplan 3.7 and
-  timing-driven global placement 13.6 minutes (at 2.2 of its 8 threads on
-  average), then the early sign-off and the layout checks.
+* CI time sits close to its 20-minute aim and varies with the machine.
+  `.ci/run` in a clean clone of commit 92c3cfe with an empty `HOME` passed
+  6 of 6 steps in 18.3 minutes, with `make views-check` (2 threads) beside
+  it. The same steps took 28.1 minutes at commit b50b6de on an otherwise
+  idle machine. Both runs made the same global placement (same overflow
+  and wire length trace), but every step ran slower in the earlier one:
+  synthesis 201 s against 148 s on one thread, global placement 674 s
+  against 445 s. The flow group sets the time: synthesis, the floorplan
+  and timing-driven global placement (at 2.2 to 2.3 of its 8 threads on
+  average), then the early sign-off and the layout checks
+  (`runs/release_1.1.rst`).
 * The shift mode's port budgets (4 ns on every port) sit in the project's
   toml, since the locked limits give none for shift.
 * One `build/` folder serves every checkout of a commit: the flow's stage
