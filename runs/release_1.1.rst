@@ -55,8 +55,36 @@ passed, with ``make views-check`` running beside it::
 
     real    18m17.346s
 
-The same steps took 28.1 minutes at commit b50b6de (``runs/route4.rst``).
-Global placement followed the same trace in both runs, but every step was
-slower in the earlier one (synthesis 201 s against 148 s, the floorplan
-151 s against 101 s, global placement 674 s against 445 s), so the
-difference lies in the machine's speed at the time and not in the project.
+A second run, in a clean clone of commit 81dda0b on an otherwise idle
+machine, passed the same 6 of 6 steps in 25 min 55 s, and the run at
+commit b50b6de took 28.1 minutes (``runs/route4.rst``). All three made the
+same global placement (the same overflow and wire length trace), but its
+time varied, so the 20-minute aim is met in one of the three runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - b50b6de
+     - 92c3cfe
+     - 81dda0b
+   * - synthesis (``1_2_yosys``, one thread)
+     - 201 s
+     - 148 s
+     - 172 s
+   * - floorplan (``2_1_floorplan``)
+     - 151 s
+     - 101 s
+     - 90 s
+   * - global placement (``3_3_place_gp``, 8 threads)
+     - 813 s
+     - 530 s
+     - 833 s
+   * - whole CI run
+     - 28.1 min
+     - 18.3 min
+     - 25.9 min
+
+Global placement is timing-driven and uses 2.1 to 2.3 of its 8 threads on
+average. Its time, not the project's checks, sets the CI time, and
+shortening it means changing the placement of the signed-off layout.

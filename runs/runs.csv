@@ -69,3 +69,7 @@ route4_eco2_try2,2026-12-21 17:37,8,ECO stage routing attempt 2: stopped in roun
 route4_eco2,2026-12-21 18:30,8,ECO stage: 22 clock cell swaps (clk skew 90.5 to 68.9 ps); 3 setup swaps; 107 hold cells routed in attempt 3 with 0 violations,10.72,0,4.96,0,0,32277,54.3,68152,route4_eco2.rst
 route4_eco2_signoff,2026-12-21 19:10,8,full sign-off of the second ECO layout with --record and an empty pending list: SIGNOFF PASS (28 passed); clock report; layout report; scan shift and four-state pass,10.722,0,4.96,0,0,32277,54.26,68152,route4_eco2.rst
 route4_eco2_views,2026-12-21 19:05,8,views and views-check from the record run's parasitics: 33 of 33 items,,,,,,,,,route4_eco2.rst
+release_1.1,2026-12-21 20:00,8,make signoff SIGNOFF_FLAGS=--release in a fresh clone of deb76c0 (every stage up to date by key): SIGNOFF PASS with 29 checks; record 19 of 19; project scripts 5 of 5,10.722,0,4.96,0,0,32277,54.26,68152,release_1.1.rst
+release_1.1_views,2026-12-21 20:16,8,make views views-check from the release run's parasitics: 33 of 33 items,,,,,,,,,release_1.1.rst
+ci_92c3cfe,2026-12-21 20:20,8,.ci/run in a clean clone with an empty HOME beside make views-check: 6 of 6 steps in 18.3 minutes (global placement step 530 s),,,,,,,,,release_1.1.rst
+ci_81dda0b,2026-12-21 20:51,8,.ci/run in a clean clone with an empty HOME on an otherwise idle machine: 6 of 6 steps in 25.9 minutes (global placement step 833 s),,,,,,,,,release_1.1.rst

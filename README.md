@@ -124,17 +124,19 @@ the ECO cleared it, so the select registers were not duplicated.
   that the flow drops are traced there: the floorplan step removes unread
   bits of the lane map's and the request queue's prefetch entries (route4:
   10,718 flops synthesized, 10,331 placed).
-* CI time sits close to its 20-minute aim and varies with the machine.
-  `.ci/run` in a clean clone of commit 92c3cfe with an empty `HOME` passed
-  6 of 6 steps in 18.3 minutes, with `make views-check` (2 threads) beside
-  it. The same steps took 28.1 minutes at commit b50b6de on an otherwise
-  idle machine. Both runs made the same global placement (same overflow
-  and wire length trace), but every step ran slower in the earlier one:
-  synthesis 201 s against 148 s on one thread, global placement 674 s
-  against 445 s. The flow group sets the time: synthesis, the floorplan
-  and timing-driven global placement (at 2.2 to 2.3 of its 8 threads on
-  average), then the early sign-off and the layout checks
-  (`runs/release_1.1.rst`).
+* CI misses its 20-minute aim in two of three recent runs, and its time
+  varies with the machine. `.ci/run` in clean clones with an empty `HOME`
+  passed 6 of 6 steps each time: 28.1 minutes at commit b50b6de on an
+  otherwise idle machine, 18.3 minutes at commit 92c3cfe with
+  `make views-check` (2 threads) beside it, and 25.9 minutes at commit
+  81dda0b on an otherwise idle machine. The three runs made the same global
+  placement (the same overflow and wire length trace), whose step took 813,
+  530 and 833 s, and synthesis on one thread took 201, 148 and 172 s. The flow
+  group sets the time: synthesis, the floorplan and timing-driven global
+  placement (at 2.1 to 2.3 of its 8 threads on average), then the early
+  sign-off and the layout checks. Shortening it means changing global
+  placement, which reruns every later stage of the signed-off layout, so it
+  was left (`runs/release_1.1.rst`).
 * The shift mode's port budgets (4 ns on every port) sit in the project's
   toml, since the locked limits give none for shift.
 * One `build/` folder serves every checkout of a commit: the flow's stage
