@@ -9,22 +9,17 @@
 # (runs/route4.rst).
 
 # Find the clk sinks and the tree cells above each
-# ::eco_sink(INDEX) holds a sink's pin, its arrival property and its clock
-# edge time, ::eco_path(INDEX) the tree cells from the sink up to the port,
-# and ::eco_below(CELL) the sinks under a tree cell.
+# ::eco_sink(INDEX) holds a sink's pin and name, ::eco_path(INDEX) the tree
+# cells from the sink up to the port, and ::eco_below(CELL) the sinks under
+# a tree cell.
 proc eco_clock_tree { } {
-  if { [info exists ::eco_sink_count] } {
+  if { [info exists ::eco_clock] } {
     return
   }
-  set clock [sta::find_clock clk]
+  set ::eco_clock [sta::find_clock clk]
   set index 0
   foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-    set edge [report_active_edge $pin]
-    if { $edge eq "" } {
-      set edge rise
-    }
-    set ::eco_sink($index) [list $pin arrival_max_$edge [sta::time_sta_ui [$clock time $edge]] \
-      [get_full_name $pin]]
+    set ::eco_sink($index) [list $pin [get_full_name $pin]]
     set path {}
     for { set hop 0 } { $hop < 30 } { incr hop } {
       set driver [eco_clock_driver $pin]
@@ -35,7 +30,6 @@ proc eco_clock_tree { } {
       set name [get_full_name $inst]
       lappend path $name
       set ::eco_tree_cell($name) $inst
-      set ::eco_tree_output($name) $driver
       set pin [eco_clock_input $inst]
       if { $pin eq "" } {
         break
@@ -51,7 +45,6 @@ proc eco_clock_tree { } {
     }
     incr index
   }
-  set ::eco_sink_count $index
 }
 
 # The output pin that drives a pin's net, or nothing at the port
@@ -85,17 +78,17 @@ proc eco_clock_input { inst } {
 # Read the latencies of some sinks into ::eco_latency
 proc eco_clock_measure { indices } {
   foreach index $indices {
-    lassign $::eco_sink($index) pin property offset
-    set ::eco_latency($index) [expr { [get_property $pin $property] - $offset }]
+    lassign $::eco_sink($index) pin name
+    set latency [report_sink_latency $pin $::eco_clock]
+    if { $latency eq "" } {
+      error "ECO: clk sink $name has no arrival"
+    }
+    set ::eco_latency($index) $latency
   }
 }
 
 proc eco_clock_all { } {
-  set indices {}
-  for { set index 0 } { $index < $::eco_sink_count } { incr index } {
-    lappend indices $index
-  }
-  return $indices
+  return [lsort -integer [array names ::eco_sink]]
 }
 
 # The earliest and latest latency, and the earliest sink
@@ -236,7 +229,7 @@ proc eco_clock_swaps { target stream } {
   eco_clock_measure [eco_clock_all]
   lassign [eco_clock_spread] low high earliest
   set summary [format "clock skew after: %.1f to %.1f ps, skew %.1f ps (earliest %s), %d swaps" \
-    $low $high [expr { $high - $low }] [lindex $::eco_sink($earliest) 3] $swapped]
+    $low $high [expr { $high - $low }] [lindex $::eco_sink($earliest) 1] $swapped]
   puts $stream $summary
   puts "ECO $summary"
   return $swapped

@@ -238,3 +238,25 @@ router's stops on DRT-1231 cost two attempts of 17 and 35 minutes. The
 retry loop allows four, and no cause was found for the untouched pins
 losing their access. The trunk rule still sits in the routing stage
 (``flow/route_trunk.tcl``), and the flow before the ECO was not run again.
+
+Clean-up after the release
+--------------------------
+
+After release 1.1 the ECO's clock script and the clock report were made to
+share one proc for a sink's latency (``report_sink_latency`` in
+``scripts/report_lib.tcl``). The ECO script lost a table that nothing read,
+and it now stops with an error on a ``clk`` sink without an arrival, where
+it used to take the timer's unconstrained value as a latency. This moves
+the ECO stage's key, so ``make signoff`` on a later commit reruns the ECO
+stage and its sign-off.
+
+To check the change, the extraction and swap sessions of the ECO ran again
+on a scratch copy of the flow's routed layout. Their swap reports
+(``eco_clock_swaps.rpt``, ``eco_swaps.rpt``) were byte for byte those of
+route4_eco2, with the same figures (22 clock and 3 setup swaps, setup
++10.64 ps, hold -13.05 ps, skew 67.8 ps before the hold cells). The hold
+repair, routing and sign-off were not rerun. ``make clock-report`` on the
+ECO layout printed the same report as before, apart from the checkout path,
+and ``make report-bad`` still failed the reports on every broken input
+(0 cases failed). No broken input gives a sink without an arrival, so that
+branch of the shared proc has not been seen to fail.

@@ -191,18 +191,12 @@ proc report_run {} {
     set unclocked {}
     set macros {}
     foreach pin $pins {
-      set edge [report_active_edge $pin]
-      if {$edge eq ""} {
-        set edge rise
-      }
-      set arrival [get_property $pin arrival_max_$edge]
-      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      set latency [report_sink_latency $pin $clock]
+      set early [report_sink_latency $pin $clock min]
+      if {$latency eq "" || $early eq ""} {
         lappend unclocked [get_full_name $pin]
         continue
       }
-      set edge_time [sta::time_sta_ui [$clock time $edge]]
-      set latency [expr {$arrival - $edge_time}]
-      set early [expr {[get_property $pin arrival_min_$edge] - $edge_time}]
       set iterm [sta::sta_to_db_pin $pin]
       lassign [report_branch $iterm] gate levels
       if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {

@@ -53,6 +53,21 @@ proc report_active_edge {pin} {
   return $active
 }
 
+# Read a sink's clock latency at its launching edge
+# BOUND is max or min. A sink that no edge of the clock reaches gives
+# nothing, so that the caller reports it.
+proc report_sink_latency {pin clock {bound max}} {
+  set edge [report_active_edge $pin]
+  if {$edge eq ""} {
+    set edge rise
+  }
+  set arrival [get_property $pin arrival_${bound}_$edge]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return [expr {$arrival - [sta::time_sta_ui [$clock time $edge]]}]
+}
+
 # Sort a master into macro, fill, decap, tap or logic
 # Fill and decap cells are both of class CORE SPACER in ASAP7, so the name
 # tells them apart. Tie cells and every buffer count as logic.

@@ -104,6 +104,15 @@ the ECO cleared it, so the select registers were not duplicated.
   the ECO did not touch, and the third attempt routed clean. The stage
   retries up to four times, unrouting the nets of the pins listed so far,
   and the cause was not found (`runs/route4_eco2.rst`).
+* The ECO stage's scripts changed after release 1.1 (a shared sink latency
+  proc with the clock report), which moves its key. Its extraction and
+  swap sessions gave the same swaps and figures as route4_eco2 on a scratch
+  copy, but the hold repair, routing and sign-off were not rerun, so
+  `make signoff` on this commit reruns the ECO stage (about 1 h 45 min)
+  and the sign-off (`runs/route4_eco2.rst`, Clean-up after the release).
+* The skew limit is met by the ECO stage, not by the tree step. The trim
+  belongs in `flow/cts_tree.tcl`, where the routed spread first shows, but
+  moving it reruns the tree, global routing and routing.
 * The trunk rule is made at twice the width by the tree step
   (`flow/cts_tree.tcl`, whose comment still says that the router builds the
   wide wire) and narrowed before detailed routing by `flow/route_trunk.tcl`.
