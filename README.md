@@ -97,7 +97,9 @@ the ECO cleared it, so the select registers were not duplicated.
   to LVT masters of the same footprint brought it to 67.8 ps, and to
   68.9 ps once the hold cells were routed (`flow/eco_clock.tcl`). The tree
   itself still gives 90.5 ps on its routed wires, so the flow needs the ECO
-  stage to meet the skew limit.
+  stage to meet the skew limit. The balance belongs in the tree step
+  (`flow/cts_tree.tcl`), but moving it there reruns the tree, global
+  routing and routing, so it was left.
 * Hold at FF is met by 4.96 ps with the ECO's 5 ps margin, at the lane map
   SRAM's write data, so the margin came through with nothing to spare.
 * The ECO's router stopped twice with DRT-1231 on scan pins of cells that
@@ -110,9 +112,6 @@ the ECO cleared it, so the select registers were not duplicated.
   copy, but the hold repair, routing and sign-off were not rerun, so
   `make signoff` on this commit reruns the ECO stage (about 1 h 45 min)
   and the sign-off (`runs/route4_eco2.rst`, Clean-up after the release).
-* The skew limit is met by the ECO stage, not by the tree step. The trim
-  belongs in `flow/cts_tree.tcl`, where the routed spread first shows, but
-  moving it reruns the tree, global routing and routing.
 * The trunk rule is made at twice the width by the tree step
   (`flow/cts_tree.tcl`, whose comment still says that the router builds the
   wide wire) and narrowed before detailed routing by `flow/route_trunk.tcl`.
