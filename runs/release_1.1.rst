@@ -88,3 +88,6 @@ time varied, so the 20-minute aim is met in one of the three runs:
 Global placement is timing-driven and uses 2.1 to 2.3 of its 8 threads on
 average. Its time, not the project's checks, sets the CI time, and
 shortening it means changing the placement of the signed-off layout.
+
+A last run, in a clean clone of commit 85e2803 (after the shared latency
+proc of ``runs/route4_eco2.rst``), passed 6 of 6 steps in 21 min 17 s.

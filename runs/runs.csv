@@ -74,3 +74,4 @@ release_1.1_views,2026-12-21 20:16,8,make views views-check from the release run
 ci_92c3cfe,2026-12-21 20:20,8,.ci/run in a clean clone with an empty HOME beside make views-check: 6 of 6 steps in 18.3 minutes (global placement step 530 s),,,,,,,,,release_1.1.rst
 ci_81dda0b,2026-12-21 20:51,8,.ci/run in a clean clone with an empty HOME on an otherwise idle machine: 6 of 6 steps in 25.9 minutes (global placement step 833 s),,,,,,,,,release_1.1.rst
 route4_eco2_mend_check,2026-12-21 21:10,8,scratch copy of the flow's routed layout: ECO extraction and swap sessions with the shared sink latency proc; swap reports byte for byte route4_eco2's; hold repair and routing not rerun,10.64,0,-13.05,,,32277,,,route4_eco2.rst
+ci_85e2803,2026-12-21 21:34,8,.ci/run in a clean clone with an empty HOME on an otherwise idle machine: 6 of 6 steps in 21.3 minutes,,,,,,,,,release_1.1.rst
