@@ -28,9 +28,12 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/a
 export GDS_ALLOW_EMPTY = fake.*
 
 # Choose the cell flavours and corners
-# LVT comes first, so flops, clock buffers and tie cells are LVT. Repair
-# times both corners, SS for setup and FF for hold.
-export ASAP7_USE_VT = LVT SLVT
+# LVT comes first, so flops, clock buffers and tie cells are LVT. RVT is
+# loaded at every corner, with its LEF and GDS, but synthesis and the stages
+# up to routing may not use it (mk/flow.mk): only the ECO stage's leakage
+# recovery swaps cells to it (doc/plan.rst, Leakage). Repair times both
+# corners, SS for setup and FF for hold.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -20,9 +20,11 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(ECO_VARIANT)
 # every fractional-drive cell (*xp*). Of those, repair may use the HB delay
 # cells, which give hold repair two to four times a BUFx2's delay for each
 # cell it adds. Synthesis keeps the platform's list and also leaves SLVT out,
-# so that repair spends it only where paths need it.
-FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
-FLOW_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+# so that repair spends it only where paths need it. RVT is loaded but barred
+# up to routing; the ECO stage's leakage recovery is the first to use it.
+ECO_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_DONT_USE = $(ECO_DONT_USE) *_ASAP7_75t_R
+FLOW_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -44,7 +46,7 @@ ORFS_PLACE = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # another path with build/ linked to the same folder finds its stages built.
 define FLOW_KEY_PROGRAM
 import hashlib, os, re, sys, yaml
-values_file, flow_home, project, synth_dont_use, order = sys.argv[1:6]
+values_file, flow_home, project, synth_dont_use, eco_dont_use, order = sys.argv[1:7]
 order = order.split()
 later = order[order.index("detail") + 1:]
 known = yaml.safe_load(open(os.path.join(flow_home, "scripts", "variables.yaml")))
@@ -81,6 +83,7 @@ def stage(name):
 work = os.path.abspath(values.get("WORK_HOME", os.path.join(project, "build")))
 digests = {name: hashlib.sha1() for name in order}
 digests["yosys"].update(synth_dont_use.encode())
+digests["eco"].update(eco_dont_use.encode())
 for name in sorted(values):
     if volatile.match(name) or stage(name) is None:
         continue
@@ -126,7 +129,7 @@ endef
 flow-keys:
 	@mkdir -p $(FLOW_STAMPS)
 	@$(ORFS_PLACE) -s --eval 'flow-values: ; $$(file >$(FLOW_STAMPS)/values,$$(ISSUE_VARIABLES))@true' flow-values
-	@$(PYTHON_EXE) -c "$$FLOW_KEY_PROGRAM" $(FLOW_STAMPS)/values $(FLOW_HOME) $(CURDIR) '$(FLOW_SYNTH_DONT_USE)' '$(FLOW_STAGES)' > $(FLOW_KEYS)
+	@$(PYTHON_EXE) -c "$$FLOW_KEY_PROGRAM" $(FLOW_STAMPS)/values $(FLOW_HOME) $(CURDIR) '$(FLOW_SYNTH_DONT_USE)' '$(ECO_DONT_USE)' '$(FLOW_STAGES)' > $(FLOW_KEYS)
 
 # Synthesize, then load the netlist with the SDC
 synth: flow-keys
@@ -169,7 +172,7 @@ final: route
 # leaves eco_repair beside it only when violations remain and ECO_BUFFERS is
 # 1. Only then do the buffer repair (flow/eco.tcl) and detailed routing run,
 # the routing on the machine's routing thread count, since it runs alone.
-ORFS_ECO = $(ORFS_PLACE) FLOW_VARIANT=$(ECO_VARIANT)
+ORFS_ECO = $(ORFS) DONT_USE_CELLS='$(ECO_DONT_USE)' FLOW_VARIANT=$(ECO_VARIANT)
 # Route in detail, again in a new session after each stop on a pin without
 # access point, whose net the next attempt unroutes (flow/eco_route.tcl)
 ECO_ROUTE_ATTEMPTS = 4
