@@ -10,6 +10,9 @@ from a second reading of the plan and were settled in the specification
 before the RTL of the units concerned was written. Rows R21 to R27 come from
 working cases through the ``clk`` tree of release 1.1 (doc/plan.rst, Clock
 trees) before it was routed, and their last column names route4's runs.
+Rows R28 to R33 come from working cases through the leakage recovery of
+release 1.2 (doc/plan.rst, Leakage) on a trial of the recovery on release
+1.1's layout, before the plan and the scripts were changed.
 
 Severity is serious where the case loses or corrupts data, hangs the unit or
 misses a fixed requirement, and moderate where it costs margin.
@@ -298,3 +301,68 @@ misses a fixed requirement, and moderate where it costs margin.
        (``runs/route4.rst``). The ECO stage's hold cells (107
        ``HB4xp67``) met them, and sign-off passed hold at +4.96 ps
        (``runs/route4_eco2.rst``)
+   * - R28
+     - The recovered layout holds 8,959 RVT scan flops, and the gate-level
+       scan shift and four-state simulations have sequential models for LVT
+       and SLVT only. Release 1.1's netlist with its flops renamed to RVT
+       stops Icarus with 10,314 missing modules, so both scripts of
+       ``make signoff`` would fail.
+     - serious
+     - ``tb/gate_cells.v`` models the RVT scan flops, plain flops and clock
+       gates too.
+     - ``make scan-shift four-state`` on the recovered netlist
+     - see ``runs/leakage_recovery.rst``
+   * - R29
+     - The leakage report set every net to a duty of 0.5 and took the
+       timer's leakage, which weighs ``(A * !Y)`` as if A and Y were
+       independent. Every combinational cell and clock buffer counted half
+       (INVx1, LVT, SS: 2.42 against 4.83 nW), so release 1.1 read 712.4
+       instead of 1,139.9 uW at SS, and the clock tree's share of what is
+       left after recovery read half its size.
+     - moderate
+     - Each cell's leakage is the Liberty's mean over its states, read from
+       the files by ``report_liberty_leakage``, in the report and in the
+       recovery's own figures.
+     - ``make leakage-report`` on release 1.1
+     - passes, 1,139.9 uW at SS and 131.7 uW at TT
+       (``runs/leakage_baseline.rst``)
+   * - R30
+     - The plan kept the return network LVT, but the recovery had no such
+       rule and moved SLVT cells too. In the trial, 3,251 of 4,698
+       ``u_rotate`` cells went to RVT, the worst setup path (the return
+       network into the staging file) fell from 10.72 to 5.06 ps, and 268
+       endpoints were left under 20 ps.
+     - moderate
+     - The recovery keeps every setup path above 10 ps
+       (``ECO_RECOVER_SETUP_MARGIN``), release 1.1's worst, and moves LVT
+       cells only. The plan says which cells stay and why.
+     - the recovery's report of endpoints under 10, 20 and 40 ps, before and
+       after
+     - see ``runs/leakage_recovery.rst``
+   * - R31
+     - The plan's slack table put no ``u_rotate`` cell under 200 ps, while the
+       layout's worst path (10.72 ps) runs through them. The report extracted
+       the wires in its own session, and the timer saw none of them.
+     - moderate
+     - The report writes the extraction and reads it back as SPEF, and it
+       reads the layout's own SDC.
+     - ``make leakage-report`` on release 1.1
+     - passes, worst slack 10.72 ps as sign-off's
+   * - R32
+     - The plan says every SRAM input needs 55 ps of hold, but the SDC's 5%
+       derate on the macros applies to their delays only, so the SRAM
+       inputs' hold is timed at the Liberty's 50 ps.
+     - moderate
+     - The plan states 50 ps. The SDC stays as it is, since a change there
+       reruns the flow from synthesis. Clocking the SRAMs 30 ps early and
+       the slower RVT launch flops cover the 5 ps.
+     - sign-off hold at FF on the recovered layout
+     - see ``runs/leakage_recovery.rst``
+   * - R33
+     - The ``hclk`` tree's dummy loads (``clkload0`` to ``clkload3``) drive
+       nothing, so the recovery took them for logic and moved them to RVT.
+     - moderate
+     - Buffers whose output drives nothing count as clock tree cells when
+       their input is on a clock net (``report_clock_cells``).
+     - the leakage report's class table
+     - passes, 25 LVT clock cells on release 1.1

@@ -1055,8 +1055,9 @@ The macros hang on branches of their own. Each macro's clock pins (the
 register file's ``rclk`` and ``wclk`` share one) get a BUFx12 beside them,
 fed from the nearest tap. The macros therefore sit one level above the
 registers, and are clocked about 30 ps ahead of the registers around them.
-That offset is derived from the macro's hold. Every SRAM input needs 55 ps
-of hold after the SRAM's clock, so an input launched by a register clocked
+That offset is derived from the macro's hold. Every SRAM input needs 50 ps
+of hold after the SRAM's clock (the Liberty's figure, which the SDC's
+derate on the macros leaves as it is), so an input launched by a register clocked
 at the same time needs about five BUFx2 at FF, and the architecture planned
 7,000 such buffers. Clocking the SRAM 30 ps earlier takes 30 ps off every
 input's hold and costs the inputs the same setup. The input paths are a
@@ -1275,6 +1276,169 @@ On the placed trial at 8 lanes, all 23 items passed. The fence came out at
 and 252 adopted buffers at 53% of its area, and the check of taps in the
 early sign-off run passed on the same database. The check failed each of
 the six broken copies on the matching item.
+
+Leakage
+-------
+
+The macro is placed ten times in the application processor, so its idle
+leakage counts ten times over. The figures in this section come from
+``make leakage-report`` (``scripts/leakage_report.tcl``) on release 1.1's
+layout, route4 after its second ECO stage (``runs/leakage_baseline.rst``).
+The report takes each cell's leakage from its Liberty as the mean over the
+cell's states, and it times the layout at SS on its own extraction with the
+layout's SDC.
+
+.. list-table:: Standard-cell leakage of release 1.1
+   :header-rows: 1
+
+   * - class
+     - cells
+     - flavour
+     - SS, 0.63 V, 100 C (uW)
+     - TT (uW)
+   * - clock tree (H-tree, taps, part buffers, leaves, macro buffers, ``hclk``)
+     - 599
+     - 574 SLVT, 25 LVT
+     - 180.4
+     - 29.8
+   * - clock gates (ICGx4 clones)
+     - 154
+     - SLVT
+     - 45.5
+     - 7.2
+   * - flops
+     - 10,331
+     - LVT, 1 SLVT
+     - 262.0
+     - 27.0
+   * - logic
+     - 54,682
+     - LVT, 106 SLVT
+     - 643.6
+     - 66.8
+   * - hold buffers
+     - 2,386
+     - LVT
+     - 8.4
+     - 0.9
+   * - total
+     - 68,152
+     -
+     - 1,139.9
+     - 131.7
+
+The SRAMs and the register file add 773.4 uW at both corners, from their
+single typical view, and are not standard cells. Sign-off's power check
+reads 0.878 mW of leakage at TT on the bench's workload, macros included,
+in a total of 48.77 mW.
+
+LVT flops, logic and hold buffers hold 79% of the standard-cell leakage at
+SS. Over the design's masters, an RVT cell leaks 0.147 of its LVT twin at
+SS and 0.104 at TT, and is about 1.3 times slower at SS. A
+register-to-register path at 1 ns with slack s can therefore take RVT on
+every cell when s is above about 0.3 x (1000 - s), or 230 ps. At SS, 47,797
+of the 67,399 flops, logic cells and hold buffers have at least 200 ps of
+setup slack at their outputs, and 7,000 have less than 100 ps. The cells
+with the least room are the return network (``u_rotate``, ``u_return``) into
+the staging file, the staging file itself, the L1 request path
+(``u_req_queue``) and the reuse check (``u_alloc``).
+
+.. list-table:: Flops, logic cells and hold buffers of release 1.1 by setup slack at SS
+   :header-rows: 1
+
+   * - slack (ps)
+     - 10 to 25
+     - 25 to 50
+     - 50 to 100
+     - 100 to 200
+     - 200 to 400
+     - 400 and more
+     - unconstrained
+   * - all units
+     - 257
+     - 1,050
+     - 5,687
+     - 12,372
+     - 24,898
+     - 22,899
+     - 236
+   * - ``u_rotate``
+     - 166
+     - 408
+     - 1,369
+     - 2,042
+     - 669
+     - 44
+     - 0
+   * - ``u_staging``
+     - 66
+     - 399
+     - 1,603
+     - 2,720
+     - 3,063
+     - 2,028
+     - 0
+   * - ``u_sort``
+     - 0
+     - 0
+     - 8
+     - 31
+     - 2,010
+     - 1,125
+     - 15
+
+Cells therefore change flavour on the routed layout, in the ECO stage,
+after the skew trim and ahead of the setup and hold swaps
+(``flow/eco_recover.tcl``). An LVT cell moves to the RVT master of the same
+footprint, function and pins, so no wire changes and the extraction stays
+exact. Candidates are taken by falling slack in rounds (250, 150, 100, 70,
+50 and 35 ps), and after each round every path is timed again. A round's
+cells on a path that fell under 10 ps of setup slack at SS, under the ECO's
+hold margin (5 ps at FF) or over a slew or capacitance limit go back to
+LVT, and are not tried again. A path that was already under a margin may
+not get worse. The 10 ps floor is release 1.1's worst slack on the return
+network. A trial at the ECO's own 5 ps margin took that path to 5.06 ps and
+left 268 endpoints under 20 ps. The ECO times the flow's SDC with the tree's
+constraints, in which ``scan_en`` is free, so the shift paths are held to
+the functional period there, ten times tighter than in ``shift``. RVT is
+loaded at every corner with its LEF and GDS. Synthesis and the stages up to
+routing may not use it, except as fill and decap cells. Using it from
+placement on would rerun the whole flow, while the recovery stage already
+moves nine in ten of the cells.
+
+These cells keep their flavour:
+
+* The ``clk`` tree and its gates stay SLVT, except the cells that the skew
+  trim moves to LVT. An LVT tree level costs about 3 to 8 ps (route4's
+  trial), and a register passes seven levels, so an LVT tree would reach
+  318 to 353 ps of the 350 ps cap from release 1.1's 297 ps, with its skew
+  moved by amounts that only a new tree step could balance. The tree and
+  gates hold 226 uW at SS, and the target is met without them.
+* SLVT logic cells stay SLVT, since repair chose them for their speed.
+* The synchronizers' plain flops (``DFF*``) stay LVT, since an RVT flop
+  resolves more slowly.
+* Cells on paths that cannot give up the time stay LVT. No list names them,
+  since the slack rounds find them. They are mostly the return network
+  into the staging file, the L1 request path and the reuse check. The sort
+  comparators have over 200 ps at SS on this layout (39 of 3,189 ``u_sort``
+  cells are under 200 ps), so most of them change.
+
+Hold at FF gains wherever a path's cells change, since RVT is slower at FF
+too (SDFHx1 clock-to-output 44.4 against 35.1 ps). An RVT capture flop has
+its own hold requirement (SI 8.2 against 7.2 ps), and the round's check
+catches a capture flop whose hold got worse. The flops' clock pins load the
+leaves 3% less (0.448 against 0.462 fF at SS), which moves the registers'
+clock arrivals by under 0.3 ps. The SRAMs stay clocked 30 ps ahead of the
+registers around them. An SRAM input is launched by a nearby register, and
+an RVT register only delays it further after the SRAM's clock, which helps
+the input's 50 ps hold.
+
+If 88% of the LVT flops, logic cells and hold buffers change, the plan
+expects about 463 uW of standard-cell leakage at SS: 117 uW from the RVT
+cells, 108 uW from those left LVT, 12 uW of SLVT logic and 226 uW of clock
+tree and gates. That is 41% of release 1.1's figure, under the target of
+half (570 uW). At TT it expects about 59 uW, from 131.7 uW, so the power at
+TT drops by about 0.07 mW from 48.77 mW.
 
 Clock-domain crossings
 ----------------------

@@ -28,12 +28,11 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/a
 export GDS_ALLOW_EMPTY = fake.*
 
 # Choose the cell flavours and corners
-# LVT comes first, so flops, clock buffers and tie cells are LVT. RVT is
-# loaded at every corner, with its LEF and GDS, but synthesis and the stages
-# up to routing may not use it (mk/flow.mk): only the ECO stage's leakage
-# recovery swaps cells to it (doc/plan.rst, Leakage). Repair times both
-# corners, SS for setup and FF for hold.
-export ASAP7_USE_VT = LVT SLVT RVT
+# LVT comes first, so flops, clock buffers and tie cells are LVT. The flow's
+# stages load LVT and SLVT and the ECO stage adds RVT, each by the make
+# command line (mk/flow.mk). Reports and views that read this file see all
+# three. Repair times both corners, SS for setup and FF for hold.
+export ASAP7_USE_VT ?= LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -195,6 +194,14 @@ export ECO_SLVT_SHARE = 35
 # (runs/route4.rst); 70 leaves room for the sign-off extraction.
 export ECO_CLOCK_TCL = $(PROJECT_DIR)/flow/eco_clock.tcl
 export ECO_SKEW_TARGET = 70
+# Recover leakage by swaps to RVT after the skew trim (flow/eco_recover.tcl)
+# Each round takes the candidates whose worst slack is at least its
+# threshold (ps), slackest first. The swaps keep every setup path above
+# 10 ps, release 1.1's worst slack at SS; at the ECO's 5 ps a trial left 268
+# endpoints under 20 ps, the return network's worst at 5.06 ps.
+export ECO_RECOVER_TCL = $(PROJECT_DIR)/flow/eco_recover.tcl
+export ECO_RECOVER_THRESHOLDS = 250 150 100 70 50 35
+export ECO_RECOVER_SETUP_MARGIN = 10
 # Repair with buffers and route again where the swaps leave violations
 # Route4's hold misses are scan hops and SRAM address pins, where no swap
 # pays: they need delay cells (runs/route4.rst).

@@ -2,6 +2,7 @@
 
 source $::env(ECO_REPORT_LIB_TCL)
 source $::env(ECO_CLOCK_TCL)
+source $::env(ECO_RECOVER_TCL)
 
 # Read one SPEF for both corners
 # ASAP7 has one extraction rule set, so both corners read the same SPEF, as

@@ -4,6 +4,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 
+# Add the masters of the flavours that the flow left out
+# The flow's database holds LVT and SLVT, and the ECO stage loads RVT too.
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if { [[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL" } {
+    read_lef -library $lef
+  }
+}
+
 # Time with the extracted parasitics at both corners
 source $::env(ECO_LIB_TCL)
 eco_read_spef before
@@ -18,6 +26,15 @@ set stream [open $report w]
 set clock_swaps [eco_clock_swaps $::env(ECO_SKEW_TARGET) $stream]
 close $stream
 puts "ECO: $clock_swaps clock cells swapped, every trial is listed in $report"
+
+# Recover leakage before the setup and hold swaps
+# Cells with room move to RVT (flow/eco_recover.tcl), so that the swaps
+# after it start from the slower cells and no path is left under a margin.
+set report $::env(REPORTS_DIR)/eco_recover.rpt
+set stream [open $report w]
+set recovered [eco_recover $stream]
+close $stream
+puts "ECO $recovered, every round is listed in $report"
 
 # Swap for setup, then for hold
 # Each swap takes a master of the same function and footprint, mostly the
@@ -34,7 +51,7 @@ puts $stream "result: kept, no gain (under ECO_SWAP_GAIN), hold or setup (refuse
   share (refused at the SLVT limit)"
 set setup_swaps [eco_swap_paths setup $stream]
 set hold_swaps [eco_swap_paths hold $stream]
-set summary "ECO swaps: $clock_swaps for clk skew, $setup_swaps for setup, $hold_swaps for hold, SLVT share [eco_count_slvt]\
+set summary "ECO swaps: $clock_swaps for clk skew, [dict size $::eco_recovered] to RVT, $setup_swaps for setup, $hold_swaps for hold, SLVT share [eco_count_slvt]\
   (limit $::env(ECO_SLVT_SHARE)%)"
 puts $stream $summary
 close $stream

@@ -20,15 +20,22 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/sabah_lsu/$(ECO_VARIANT)
 # every fractional-drive cell (*xp*). Of those, repair may use the HB delay
 # cells, which give hold repair two to four times a BUFx2's delay for each
 # cell it adds. Synthesis keeps the platform's list and also leaves SLVT out,
-# so that repair spends it only where paths need it. RVT is loaded but barred
-# up to routing; the ECO stage's leakage recovery is the first to use it.
-ECO_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
-FLOW_DONT_USE = $(ECO_DONT_USE) *_ASAP7_75t_R
-FLOW_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R
+# so that repair spends it only where paths need it.
+FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+
+# Load RVT from the ECO stage on
+# The stages up to routing load LVT and SLVT. With RVT loaded there as well,
+# even barred, Yosys wrote another netlist (67,087 lines of 1_2_yosys.v
+# differed) and every later stage moved, so release 1.1's layout would no
+# longer rebuild. The ECO stage's leakage recovery is the first to use RVT,
+# and the reports and views read all three flavours (flow/config.mk).
+FLOW_VT = LVT SLVT
+ECO_VT = LVT SLVT RVT
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS)
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) ASAP7_USE_VT='$(FLOW_VT)'
 ORFS_SYNTH = $(ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
 ORFS_PLACE = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
@@ -46,7 +53,7 @@ ORFS_PLACE = $(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # another path with build/ linked to the same folder finds its stages built.
 define FLOW_KEY_PROGRAM
 import hashlib, os, re, sys, yaml
-values_file, flow_home, project, synth_dont_use, eco_dont_use, order = sys.argv[1:7]
+values_file, flow_home, project, synth_dont_use, eco_vt, order = sys.argv[1:7]
 order = order.split()
 later = order[order.index("detail") + 1:]
 known = yaml.safe_load(open(os.path.join(flow_home, "scripts", "variables.yaml")))
@@ -59,7 +66,7 @@ volatile = re.compile(r"^(RESULTS_|LOG_DIR|OBJECTS_DIR|REPORTS_DIR|WORK_HOME|NUM
 detail = re.compile(r"(RESIZE|DETAIL_PLACE|DETAIL_PLACEMENT|DPO|SETUP_|TNS_|SKIP_|MAX_REPAIR|CAP_MARGIN|SLEW_MARGIN|EARLY_SIZING|MATCH_CELL|BUFFER)")
 synthesis = {"DESIGN_NAME", "PLATFORM", "CORNER", "LIB_FILES", "ADDITIONAL_LIBS", "SYNTH_SCRIPT", "DFF_LIB_FILE", "DFF_MAP_FILE"}
 stitching = {"SCAN_CHAINS", "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_BUFFER"}
-own = {"FLOW_SDC": "cts", "TREE_SDC": "cts", "FENCE_RELEASE_TCL": "cts", "SCAN_ENABLE_TREE_TCL": "cts", "CLOCK_TREE_TCL": "cts", "CLOCK_REPORT_TCL": "cts", "CLOCK_TREE_BUFFER": "cts", "CLOCK_GATE_CELL": "cts", "CLOCK_GROUP_BUFFER": "cts", "CLOCK_LEAF_BUFFER": "cts", "CLOCK_SRAM_BUFFER": "cts", "CLOCK_GROUP_SINKS": "cts", "CLOCK_GROUP_SPAN": "cts", "CLOCK_LEAF_SINKS": "cts", "CLOCK_LEAF_SPAN": "cts", "SCAN_RESTITCH_TCL": "cts", "GRT_HOLD_SLACK_MARGIN": "grt", "CTS_SETUP_SLACK_MARGIN": "cts", "GRT_SETUP_SLACK_MARGIN": "grt", "GRT_SLEW_MARGIN": "grt", "GRT_CAP_MARGIN": "grt", "ECO_TCL": "eco", "ECO_EXTRACT_TCL": "eco", "ECO_ROUTE_TCL": "eco", "ECO_LIB_TCL": "eco", "ECO_REPORT_LIB_TCL": "eco", "ECO_SETUP_MARGIN": "eco", "ECO_HOLD_MARGIN": "eco", "ECO_CLOCK_TCL": "eco", "ECO_SKEW_TARGET": "eco", "ECO_ROUTE_END_ITERATION": "eco", "ECO_SWAP_TCL": "eco", "ECO_SWAP_PATHS": "eco", "ECO_SWAP_GAIN": "eco", "ECO_SLVT_SHARE": "eco", "ECO_BUFFERS": "eco"}
+own = {"FLOW_SDC": "cts", "TREE_SDC": "cts", "FENCE_RELEASE_TCL": "cts", "SCAN_ENABLE_TREE_TCL": "cts", "CLOCK_TREE_TCL": "cts", "CLOCK_REPORT_TCL": "cts", "CLOCK_TREE_BUFFER": "cts", "CLOCK_GATE_CELL": "cts", "CLOCK_GROUP_BUFFER": "cts", "CLOCK_LEAF_BUFFER": "cts", "CLOCK_SRAM_BUFFER": "cts", "CLOCK_GROUP_SINKS": "cts", "CLOCK_GROUP_SPAN": "cts", "CLOCK_LEAF_SINKS": "cts", "CLOCK_LEAF_SPAN": "cts", "SCAN_RESTITCH_TCL": "cts", "GRT_HOLD_SLACK_MARGIN": "grt", "CTS_SETUP_SLACK_MARGIN": "cts", "GRT_SETUP_SLACK_MARGIN": "grt", "GRT_SLEW_MARGIN": "grt", "GRT_CAP_MARGIN": "grt", "ECO_TCL": "eco", "ECO_EXTRACT_TCL": "eco", "ECO_ROUTE_TCL": "eco", "ECO_LIB_TCL": "eco", "ECO_REPORT_LIB_TCL": "eco", "ECO_SETUP_MARGIN": "eco", "ECO_HOLD_MARGIN": "eco", "ECO_CLOCK_TCL": "eco", "ECO_SKEW_TARGET": "eco", "ECO_ROUTE_END_ITERATION": "eco", "ECO_SWAP_TCL": "eco", "ECO_SWAP_PATHS": "eco", "ECO_SWAP_GAIN": "eco", "ECO_SLVT_SHARE": "eco", "ECO_BUFFERS": "eco", "ECO_RECOVER_TCL": "eco", "ECO_RECOVER_THRESHOLDS": "eco", "ECO_RECOVER_SETUP_MARGIN": "eco"}
 def stage(name):
     if name == "SDC_FILE":
         return "synth"
@@ -83,7 +90,7 @@ def stage(name):
 work = os.path.abspath(values.get("WORK_HOME", os.path.join(project, "build")))
 digests = {name: hashlib.sha1() for name in order}
 digests["yosys"].update(synth_dont_use.encode())
-digests["eco"].update(eco_dont_use.encode())
+digests["eco"].update(eco_vt.encode())
 for name in sorted(values):
     if volatile.match(name) or stage(name) is None:
         continue
@@ -129,7 +136,7 @@ endef
 flow-keys:
 	@mkdir -p $(FLOW_STAMPS)
 	@$(ORFS_PLACE) -s --eval 'flow-values: ; $$(file >$(FLOW_STAMPS)/values,$$(ISSUE_VARIABLES))@true' flow-values
-	@$(PYTHON_EXE) -c "$$FLOW_KEY_PROGRAM" $(FLOW_STAMPS)/values $(FLOW_HOME) $(CURDIR) '$(FLOW_SYNTH_DONT_USE)' '$(ECO_DONT_USE)' '$(FLOW_STAGES)' > $(FLOW_KEYS)
+	@$(PYTHON_EXE) -c "$$FLOW_KEY_PROGRAM" $(FLOW_STAMPS)/values $(FLOW_HOME) $(CURDIR) '$(FLOW_SYNTH_DONT_USE)' '$(ECO_VT)' '$(FLOW_STAGES)' > $(FLOW_KEYS)
 
 # Synthesize, then load the netlist with the SDC
 synth: flow-keys
@@ -172,7 +179,7 @@ final: route
 # leaves eco_repair beside it only when violations remain and ECO_BUFFERS is
 # 1. Only then do the buffer repair (flow/eco.tcl) and detailed routing run,
 # the routing on the machine's routing thread count, since it runs alone.
-ORFS_ECO = $(ORFS) DONT_USE_CELLS='$(ECO_DONT_USE)' FLOW_VARIANT=$(ECO_VARIANT)
+ORFS_ECO = $(ORFS_PLACE) ASAP7_USE_VT='$(ECO_VT)' FLOW_VARIANT=$(ECO_VARIANT)
 # Route in detail, again in a new session after each stop on a pin without
 # access point, whose net the next attempt unroutes (flow/eco_route.tcl)
 ECO_ROUTE_ATTEMPTS = 4

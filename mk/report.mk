@@ -4,7 +4,7 @@ REPORT_DATABASE ?= $(SIGNOFF_RESULTS)/6_final.odb
 REPORT_PARASITICS ?= $(wildcard $(basename $(REPORT_DATABASE)).spef)
 REPORT_FOLDER = $(CURDIR)/build/reports
 
-.PHONY: clock-report layout-report report-bad layout-picture placement-picture clock-tree-picture
+.PHONY: clock-report layout-report leakage-report report-bad flavour-picture layout-picture placement-picture clock-tree-picture
 
 # Measure insertion delay and skew at SS
 # Without a SPEF beside the database the script extracts the routed wires.
@@ -51,3 +51,26 @@ clock-tree-picture:
 	  openroad -no_init -threads 2 -exit scripts/placement_picture.tcl
 	klayout -zz -r scripts/placement_picture.py -rd data=$(basename $(LAYOUT_TREE_PICTURE)).tsv \
 	  -rd out=$(LAYOUT_TREE_PICTURE) -rd top="other cells" -rd grow=0.6
+
+# Sum the standard-cell leakage at SS and TT, by flavour, class and unit
+# At SS the report also counts the cells by setup slack, on the SPEF when
+# one is given and otherwise on the routed wires. The total at SS is held to
+# half of release 1.1's 1,139.9 uW (runs/leakage_baseline.rst).
+LEAKAGE_MAX_UW ?= 569.95
+leakage-report:
+	@mkdir -p $(REPORT_FOLDER)
+	@status=0; for corner in SS TT; do \
+	  REPORT_ODB=$(REPORT_DATABASE) REPORT_SPEF='$(REPORT_PARASITICS)' LEAKAGE_CORNER=$$corner \
+	  LEAKAGE_MAX_UW=$$( [ $$corner = SS ] && echo '$(LEAKAGE_MAX_UW)' ) REPORT_OUT=$(REPORT_FOLDER)/leakage_$$corner.rpt \
+	  openroad -no_init -threads 4 -exit scripts/leakage_report.tcl || status=1; \
+	done; exit $$status
+
+# Draw the cells by threshold flavour
+LAYOUT_FLAVOUR_DATABASE ?= $(SIGNOFF_RESULTS)/6_final.odb
+LAYOUT_FLAVOUR_PICTURE ?= $(REPORT_FOLDER)/flavour.png
+flavour-picture:
+	@mkdir -p $(dir $(LAYOUT_FLAVOUR_PICTURE))
+	PICTURE_ODB=$(LAYOUT_FLAVOUR_DATABASE) PICTURE_DATA=$(basename $(LAYOUT_FLAVOUR_PICTURE)).tsv PICTURE_UNITS=flavour \
+	  openroad -no_init -threads 2 -exit scripts/placement_picture.tcl
+	klayout -zz -r scripts/placement_picture.py -rd data=$(basename $(LAYOUT_FLAVOUR_PICTURE)).tsv \
+	  -rd out=$(LAYOUT_FLAVOUR_PICTURE) -rd top="macros"

@@ -4,7 +4,7 @@
 # project's own layout and netlist scripts, counted as the CI set is.
 
 SIGNOFF_OUT = build/signoff/full
-SIGNOFF_STEPS = signoff-run clock-report layout-report scan-shift four-state
+SIGNOFF_STEPS = signoff-run clock-report layout-report leakage-report scan-shift four-state
 
 .PHONY: signoff signoff-run
 

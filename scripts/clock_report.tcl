@@ -3,18 +3,6 @@
 source [file join [file dirname [info script]] report_lib.tcl]
 set ::report_width 22
 
-# Ask the flow for a list variable as a stage will see it
-proc report_flow_list {config name} {
-  if {![info exists ::env(FLOW_HOME)]} {
-    error "FLOW_HOME is not set, so $name cannot be read"
-  }
-  set output [exec make -s -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$config print-$name 2>@1]
-  if {![regexp -line "^$name: *(.*\\S)\\s*$" $output -> value]} {
-    error "the flow does not set $name"
-  }
-  return $value
-}
-
 # Trace a clock pin back to the nearest clock gate or the port
 # Buffers and inverters are passed and counted. Anything else ends the trace
 # at that cell. Each driver on the way is kept for the parasitics check.
@@ -96,7 +84,7 @@ proc report_run {} {
 
   # Read the SS Liberty that the flow repairs setup with
   set libraries [report_flow_list $config SLOW_LIB_FILES]
-  foreach flavour {LVT SLVT} {
+  foreach flavour {RVT LVT SLVT} {
     if {[lsearch -glob $libraries "*_${flavour}_SS_*"] < 0} {
       error "SLOW_LIB_FILES holds no $flavour SS library"
     }
@@ -140,31 +128,7 @@ proc report_run {} {
   set_propagated_clock [all_clocks]
 
   # Annotate the parasitics
-  # A routed database without SPEF is extracted with the platform's rules.
-  # Otherwise the estimate follows the global route, or the placement when
-  # the database holds no global route.
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
-  }
-  if {$spef ne ""} {
-    read_spef $spef
-    set parasitics "SPEF $spef"
-  } elseif {$routed} {
-    set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    set parasitics "extracted from the routed wires with [file tail $rules], no SPEF given"
-  } elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    set parasitics "estimated from the global route"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from the placement"
-  }
+  set parasitics [report_parasitics $block $spef]
   report_line "      parasitics: $parasitics"
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set unannotated {}
@@ -173,7 +137,7 @@ proc report_run {} {
       dict set unannotated [string map {\\ ""} $driver] 1
     }
   }
-  report_line "      corner: [llength $libraries] SS Liberty files (LVT, SLVT, macros), [file tail $sdc], clocks propagated"
+  report_line "      corner: [llength $libraries] SS Liberty files (RVT, LVT, SLVT, macros), [file tail $sdc], clocks propagated"
   report_line "      latency: late arrival of a sink's active clock edge at its clock pin, from the clock port, with the SDC's derates"
   report_line "      skew: largest minus smallest latency over all sinks of one clock, gated and free together"
   report_line "      sinks: clock pins of every register and SRAM macro that the clock reaches, clock gates excluded"

@@ -84,8 +84,10 @@ if {$region ne "NULL"} {
 # tree names top-level buffers after a unit's net (clkbuf_0_u_return\/launch_clk).
 # Taps and other physical-only cells carry no data and are left out.
 # With PICTURE_UNITS set to clock, the cells of the clk tree are drawn by
-# level instead, and every other cell goes with the top level.
+# level instead, and every other cell goes with the top level. With it set
+# to flavour, every cell is drawn by its threshold flavour.
 set clock_mode [expr {[picture_setting PICTURE_UNITS unit] eq "clock"}]
+set flavour_mode [expr {[picture_setting PICTURE_UNITS unit] eq "flavour"}]
 set clock_levels {
   "clk root" clktree_root "clk center" clktree_center_* "clk quadrant" clktree_quadrant_*
   "clk tap" clktree_tap_* "gate clone" *_clone_* "group buffer" clktree_group_*
@@ -113,6 +115,12 @@ foreach inst [$block getInsts] {
         set unit $level
         break
       }
+    }
+  }
+  if {$flavour_mode} {
+    set unit ""
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      set unit [dict get {R RVT L LVT SL SLVT} $flavour]
     }
   }
   if {$unit ne ""} {

@@ -91,3 +91,173 @@ proc report_kind {master} {
   }
   return logic
 }
+
+# Ask the flow for a list variable as a stage will see it
+proc report_flow_list {config name} {
+  if {![info exists ::env(FLOW_HOME)]} {
+    error "FLOW_HOME is not set, so $name cannot be read"
+  }
+  set output [exec make -s -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$config print-$name 2>@1]
+  if {![regexp -line "^$name: *(.*\\S)\\s*$" $output -> value]} {
+    error "the flow does not set $name"
+  }
+  return $value
+}
+
+# Annotate the parasitics of a database and say where they came from
+# A routed database without SPEF is extracted with the platform's rules,
+# and the extraction is written and read back as SPEF: on its own it left
+# every net unannotated for the timer (739 clk nets of release 1.1).
+# Otherwise the estimate follows the global route, or the placement when the
+# database holds no global route. PLATFORM_DIR and the wire layers
+# (flow/place_rc.tcl) must be set first.
+proc report_parasitics {block spef} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$spef ne ""} {
+    read_spef $spef
+    return "SPEF $spef"
+  }
+  if {$routed} {
+    set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    set channel [file tempfile file report.spef]
+    close $channel
+    write_spef $file
+    read_spef $file
+    file delete $file
+    return "extracted from the routed wires with [file tail $rules], no SPEF given"
+  }
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    return "estimated from the global route"
+  }
+  estimate_parasitics -placement
+  return "estimated from the placement"
+}
+
+# Find the cells of the clock networks
+# From each clock's source ports forward through buffers, inverters and
+# clock gates (ICG*), up to the registers and macros. Dummy loads, buffers
+# whose output drives nothing, count too. Returns a dict from instance
+# name to 1.
+proc report_clock_cells {block} {
+  set cells {}
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $cells $name]} {
+        continue
+      }
+      set inputs 0
+      set outputs {}
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal]} {
+          incr inputs
+        } elseif {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend outputs [$other getNet]
+        }
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] || ($inputs == 1 && [llength $outputs] <= 1 && [report_kind [$inst getMaster]] eq "logic"
+        && ![regexp {^(SDF|DFF|ASYNC|DLL|DHL)} $master])} {
+        dict set cells $name 1
+        lappend nets {*}$outputs
+      }
+    }
+  }
+  return $cells
+}
+
+# Read each cell's leakage in watts from Liberty files
+# A group without a condition gives a supply pin's mean over the cell's
+# states, and a pin with conditional groups only takes their mean. The
+# pins are added up. The timer's own figure weighs each condition as if its
+# pins were independent, so (A * !Y) of an inverter counted a quarter and
+# the inverter half its leakage.
+proc report_liberty_leakage {files} {
+  set table {}
+  foreach file $files {
+    if {[string match *.gz $file]} {
+      set stream [open "|zcat $file"]
+    } else {
+      set stream [open $file]
+    }
+    set unit 1e-12
+    set cell ""
+    set group 0
+    while {[gets $stream line] >= 0} {
+      if {[string first leakage $line] < 0 && [string first cell $line] < 0 && !$group} {
+        continue
+      }
+      if {[regexp {^\s*leakage_power_unit\s*:\s*"?([0-9.]+)([a-zA-Z]+)"?} $line -> scale prefix]} {
+        set unit [expr {$scale * [dict get {pW 1e-12 nW 1e-9 uW 1e-6 mW 1e-3 W 1.0} $prefix]}]
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+        if {$cell ne ""} {
+          dict set table $cell [report_leakage_sum $pins $fallback]
+        }
+        set cell $name
+        set pins {}
+        set fallback ""
+      } elseif {[regexp {^\s*cell_leakage_power\s*:\s*([-0-9.eE+]+)} $line -> value]} {
+        set fallback [expr {$value * $unit}]
+      } elseif {[regexp {^\s*leakage_power\s*\(} $line]} {
+        set group 1
+        set value ""
+        set when ""
+        set pin ""
+      } elseif {$group && [regexp {^\s*value\s*:\s*"?([-0-9.eE+]+)} $line -> value]} {
+      } elseif {$group && [regexp {^\s*when\s*:\s*"([^"]*)"} $line -> when]} {
+      } elseif {$group && [regexp {^\s*related_pg_pin\s*:\s*"?(\w+)} $line -> pin]} {
+      } elseif {$group && [string first "\}" $line] >= 0} {
+        set group 0
+        if {$value ne "" && $cell ne ""} {
+          dict lappend pins $pin [list [expr {$when eq ""}] [expr {$value * $unit}]]
+        }
+      }
+    }
+    if {$cell ne ""} {
+      dict set table $cell [report_leakage_sum $pins $fallback]
+    }
+    close $stream
+  }
+  return $table
+}
+
+proc report_leakage_sum {pins fallback} {
+  if {[dict size $pins] == 0} {
+    return $fallback
+  }
+  set total 0.0
+  dict for {pin groups} $pins {
+    set plain [lsearch -all -inline -index 0 $groups 1]
+    set chosen [expr {[llength $plain] > 0 ? $plain : $groups}]
+    set sum 0.0
+    foreach group $chosen {
+      set sum [expr {$sum + [lindex $group 1]}]
+    }
+    set total [expr {$total + $sum / [llength $chosen]}]
+  }
+  return $total
+}

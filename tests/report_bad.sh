@@ -7,7 +7,7 @@ good=${REPORT_ODB:-$root/build/flow/results/asap7/sabah_lsu/base/6_final.odb}
 spef=${REPORT_SPEF:-}
 work=${REPORT_WORK:-$root/build/reports/bad}
 mkdir -p "$work"
-unset REPORT_OUT CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS SLVT_MAX_PCT UTILIZATION_MAX_PCT LIMITS
+unset REPORT_OUT CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS SLVT_MAX_PCT UTILIZATION_MAX_PCT LIMITS LEAKAGE_CORNER LEAKAGE_MAX_UW FLOW_CONFIG REPORT_SDC
 
 if [ ! -r "$good" ]; then
   echo "report_bad: cannot read $good"
@@ -32,6 +32,9 @@ echo "report_bad: clock report exits $?"
 echo "report_bad: layout report on $good"
 run_report layout_report "$work/layout_good.log"
 echo "report_bad: layout report exits $?"
+echo "report_bad: leakage report at TT on $good"
+run_report leakage_report "$work/leakage_good.log" LEAKAGE_CORNER=TT
+echo "report_bad: leakage report exits $?"
 
 # Build one broken database
 # $1 case, $2 Tcl that breaks the design in place
@@ -258,6 +261,20 @@ expect_fail narrow_staging_box layout_report staging_limit_box LIMITS="$work/nar
 
 # Name a database that does not exist
 expect_fail missing_database layout_report layout_report REPORT_ODB="$work/missing.odb"
+
+# Bar the leakage at 1 uW
+expect_fail leakage_bar leakage_report leakage_cells LEAKAGE_CORNER=TT LEAKAGE_MAX_UW=1
+
+# Load the flow without RVT
+printf 'include %s\nexport ASAP7_USE_VT = LVT SLVT\n' "$root/flow/config.mk" > "$work/no_rvt.mk"
+expect_fail no_rvt_library leakage_report libraries LEAKAGE_CORNER=TT FLOW_CONFIG="$work/no_rvt.mk"
+
+# Leave the macros' Liberty out of the flow
+printf 'include %s\nexport ADDITIONAL_LIBS =\n' "$root/flow/config.mk" > "$work/no_macro_views.mk"
+expect_fail missing_view leakage_report views LEAKAGE_CORNER=TT FLOW_CONFIG="$work/no_macro_views.mk"
+
+# Name a SPEF that does not exist for the leakage
+expect_fail missing_leakage_spef leakage_report leakage_report LEAKAGE_CORNER=TT REPORT_SPEF="$work/missing.spef"
 
 echo "report_bad: $failed cases failed"
 [ $failed -eq 0 ]
