@@ -180,12 +180,8 @@ final: route
 # 1. Only then do the buffer repair (flow/eco.tcl) and detailed routing run,
 # the routing on the machine's routing thread count, since it runs alone.
 ORFS_ECO = $(ORFS_PLACE) ASAP7_USE_VT='$(ECO_VT)' FLOW_VARIANT=$(ECO_VARIANT)
-# Route in detail, again in a new session after each stop on a pin without
-# access point, whose net the next attempt unroutes (flow/eco_route.tcl)
-ECO_ROUTE_ATTEMPTS = 4
-ECO_ROUTE = ( for attempt in $(shell seq $(ECO_ROUTE_ATTEMPTS)); do rm -f $(ECO_RESULTS)/eco_route_retry; \
-  $(ORFS_ECO) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_4_eco_route_$$attempt && break; \
-  test -f $(ECO_RESULTS)/eco_route_retry || exit 1; done ) && test -f $(ECO_RESULTS)/6_1_fill.odb
+ECO_ROUTE = $(ORFS_ECO) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_4_eco_route \
+  && test -f $(ECO_RESULTS)/6_1_fill.odb
 ECO_BUFFER_REPAIR = if [ -f $(ECO_RESULTS)/eco_repair ]; then \
   $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_3_eco && $(ECO_ROUTE); \
   else echo "flow: eco keeps the swapped design without buffer repair or routing"; fi
