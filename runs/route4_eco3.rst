@@ -66,4 +66,87 @@ though by 2.44 ps only, under the ECO's 5 ps margin.
 Sign-off
 --------
 
-To be filled from ``make signoff SIGNOFF_FLAGS=--record`` on this layout.
+``make signoff SIGNOFF_FLAGS=--record`` on this layout, with every flow
+stage and the ECO stage up to date by their keys, passed 6 of 6 steps:
+
+::
+
+    SIGNOFF PASS sabah_lsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  clk_insertion          295.5 ps at u_line_buffer/read_line[462]$_DFF_P_/CLK (at most 350.0 ps)
+    PASS  clk_skew               67.6 ps over all 10119 sinks (at most 80.0 ps)
+    PASS  slvt_share             835 of 68045 logic cells end in _ASAP7_75t_SL, 1.227% (at most 35.0%)
+    PASS  leakage_cells          472.07 uW of standard-cell leakage at SS (at most 569.95 uW)
+    PASS  leakage_cells          59.65 uW of standard-cell leakage at TT (no bar given, LEAKAGE_MAX_UW)
+    scan_shift: PASS, 16 chains with 10315 flops shift intact, 385 s
+    four_state: PASS, 28 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (route4_eco2)
+     - route4_eco3
+   * - setup WNS at SS
+     - +10.722 ps
+     - +10.062 ps (``u_store/read_b_entry[0]`` to ``l1_req_data[451]``)
+   * - hold WNS at FF and TT
+     - +4.96 and +18.3 ps
+     - +2.44 ps (scan hop into ``g_hold[1].value[500]``) and +20.2 ps
+   * - ``clk`` insertion and skew (clock report)
+     - 297.0 and 68.9 ps
+     - 295.5 and 67.6 ps
+   * - clock pin slew at TT
+     - 48.9 ps
+     - 48.8 ps
+   * - IR drop, VDD and VSS
+     - 2.10% and 1.05%
+     - 2.10% and 1.05%
+   * - power on the workload at TT
+     - 48.77 mW, leakage 0.878 mW
+     - 48.06 mW, leakage 0.820 mW
+   * - standard-cell leakage at SS and TT (leakage report)
+     - 1,139.9 and 131.7 uW
+     - 472.1 and 59.7 uW
+   * - cells (RVT, LVT, SLVT)
+     - 68,152 (0, 67,317, 835)
+     - 68,045 (59,699, 7,511, 835)
+   * - DRC, LVS, router markers
+     - 0, clean, 0
+     - 0, clean, 0
+
+The standard-cell leakage at SS is 41% of release 1.1's, against the
+target of half, and the plan expected 463 uW. What is left is the ``clk`` tree and its gates (226.0 uW),
+the logic left LVT (82.3 uW) and the RVT logic (80.6 uW). The worst setup
+path moved from the return network to the L1 store data, whose cells kept
+their 10 ps floor. Hold at FF fell to 2.44 ps because release 1.1's 107 hold
+cells are not in this layout: the RVT flops and logic delayed the scan hops
+and SRAM inputs that needed them.
+
+The 17 recorded figures were written to ``runs/signoff.csv``: setup and hold
+slack, power, cell area (9,313.9 um2) and wire length (695,670 um) changed.
+
+Repeatability
+-------------
+
+The ECO stage ran a second time from the same routed database, in a flow
+variant of its own (``make eco FLOW_VARIANT=base2`` on a copy of the flow's
+results and stamps). The two runs wrote the same ``6_final.def``,
+``6_final.v``, ``6_final.sdc``, ``6_1_fill.sdc``, swap and clock reports,
+and figures. Their SPEFs differ in the ``*DATE`` line only, their GDS files
+in the time stamps of the library and structure records only (219 records),
+and the recovery reports in the seconds that each round took.
+
+Trials before this run
+----------------------
+
+A first trial of the recovery on a copy of the same layout, at the ECO's
+own 5 ps margin, moved 60,162 cells and left 34 pins over the 320 ps slew
+limit at SS: the check of limits read its report through
+``with_output_to_variable``, which caught nothing, and the pins were
+looked up by pattern, which matched no name with brackets. The report now
+goes to a file and pins are found by their full names. A review of the
+plan on that trial (``doc/design_review.rst``, R28 to R33) then found that
+the return network went to 5.06 ps with 268 endpoints under 20 ps, so the
+recovery keeps 10 ps and moves LVT cells only. Editing ``flow/eco_swap.tcl``
+while a session ran it broke that session at its end, since OpenROAD reads
+the script as it goes.

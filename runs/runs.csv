@@ -75,3 +75,10 @@ ci_92c3cfe,2026-12-21 20:20,8,.ci/run in a clean clone with an empty HOME beside
 ci_81dda0b,2026-12-21 20:51,8,.ci/run in a clean clone with an empty HOME on an otherwise idle machine: 6 of 6 steps in 25.9 minutes (global placement step 833 s),,,,,,,,,release_1.1.rst
 route4_eco2_mend_check,2026-12-21 21:10,8,scratch copy of the flow's routed layout: ECO extraction and swap sessions with the shared sink latency proc; swap reports byte for byte route4_eco2's; hold repair and routing not rerun,10.64,0,-13.05,,,32277,,,route4_eco2.rst
 ci_85e2803,2026-12-21 21:34,8,.ci/run in a clean clone with an empty HOME on an otherwise idle machine: 6 of 6 steps in 21.3 minutes,,,,,,,,,release_1.1.rst
+leakage_baseline,2026-12-21 23:55,8,release 1.1 layout (route4_eco2) measured: make leakage-report 1139.9 uW at SS and 131.7 uW at TT; signoff run --only power 48.77 mW with 0.878 mW leakage,10.72,0,4.96,,0,32277,54.3,68152,leakage_baseline.rst
+route4_eco3_trial,2026-12-21 23:30,8,ECO swap session on a copy of release 1.1's flow layout with the recovery at the ECO's 5 ps margin: 60162 cells to RVT and 34 slew violations left (the limit check read no violator),5.06,0,2.44,,,32277,,68045,route4_eco3.rst
+route4_eco3,2026-12-22 00:34,8,ECO stage on release 1.1's flow layout (scripts 3f860db): skew trim; 59699 cells to RVT; 3 setup swaps; no violation left so no buffer and no routing; make eco 30 min,10.06,0,2.44,,,32277,54.2,68045,route4_eco3.rst
+route4_eco3_repeat,2026-12-22 01:10,8,the same ECO stage again from the same routed database (variant base2): DEF; netlist; SDC and swap reports equal; SPEF and GDS equal but for their dates,10.06,0,2.44,,,32277,54.2,68045,route4_eco3.rst
+route4_eco3_signoff,2026-12-22 01:35,8,make signoff SIGNOFF_FLAGS=--record on route4_eco3: SIGNOFF PASS with 28 checks; leakage report 472.1 uW at SS and 59.7 uW at TT; power 48.06 mW,10.062,0,2.439,,0,32277,54.2,68045,route4_eco3.rst
+report_bad_leakage,2026-12-22 00:20,8,make report-bad on a copy of release 1.1's layout: every case failed its item; the four new leakage cases too,,,,,,,,,leakage_baseline.rst
+eco_route_cuts,2026-12-22 00:50,8,release 1.1's pre-route ECO database rebuilt with the scripts of 9ec34a5: the router stopped with DRT-1231 in round 0; with the wire pieces joined it passed 50% of round 0 and was stopped for memory,,,,,,,,,eco_route_cuts.rst

@@ -25,59 +25,59 @@ and `route4_eco2.png` for the signed-off ECO layout).
 
 The design goes through the whole flow, from the RTL to a streamed GDS with
 detailed routing run to its end and an ECO stage, and through the whole
-sign-off, and is **signed off**: `signoff run` on the ECO layout of route4
-ends SIGNOFF PASS with 28 checks passed and an empty `signoff/pending`, and
-the project's clock report, layout report, scan shift and four-state run
-pass. Setup is met by 10.7 ps at SS and hold by 5.0 ps at FF, and `clk`
-reaches its latest sink in 297.0 ps with 68.9 ps of skew.
+sign-off, and is **signed off**. Release 1.1 (commit deb76c0,
+`doc/release_1.1.rst`) is route4's layout after its second ECO stage,
+route4_eco2. Release 1.2, the leakage recovery, is not released yet: its
+layout is signed off, but the release run from an empty `build/` has not
+run to its end.
+
+The ECO stage now recovers leakage (`flow/eco_recover.tcl`, `doc/plan.rst`,
+Leakage). On release 1.1's unchanged flow layout, its third run, route4_eco3,
+moved 59,699 LVT cells to the RVT master of the same footprint, kept every
+setup path above 10 ps and needed no hold cell, so no wire changed
+(`runs/route4_eco3.rst`). `make signoff SIGNOFF_FLAGS=--record` on that
+layout ends SIGNOFF PASS with 28 checks passed and an empty
+`signoff/pending`, and the project's clock, layout and leakage reports,
+scan shift and four-state run pass. Standard-cell leakage at SS fell from
+1,139.9 to 472.1 uW, 41% of release 1.1's, against a target of half. The ECO
+stage run twice from the same routed database gave the same layout.
 
 Figures below come from route4's flow (commit 3c39a56, RTL of commit
-dccaf1c, frozen) and its second ECO stage (scripts of commit 9ec34a5), from
+dccaf1c, frozen) and its third ECO stage (scripts of commit 3f860db; the
+later ECO routing fix of commit fe45ee9 does not run on this layout), from
 the runs named in the last column. `signoff run` is the full sign-off of
-that layout (`make signoff SIGNOFF_FLAGS=--record`), recorded in
-`runs/signoff.csv`. The ECO stage trims the `clk` skew by clock cell swaps,
-swaps data cells for setup and adds 107 hold cells, which it routes
-(`runs/route4_eco2.rst`); the flow's layout before it is judged in
-`runs/route4.rst`. `runs/runs.csv` has every run and `runs/*.rst` their
-records.
-
-Release 1.1 (commit deb76c0, `doc/release_1.1.rst`) is this layout,
-route4_eco2, with its views (`make views`, which passed `make views-check`
-with 33 of 33 items) and the integration guide `doc/integration.rst`.
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of the release
-commit found every flow stage up to date by its key and ended SIGNOFF PASS
-with 29 checks, its record check equal to `runs/signoff.csv`
-(`runs/release_1.1.rst`). Release 1.0 (commit
-65ef1a7, `doc/release_1.0.rst`) was route3's layout and was not signed
-off.
+that layout, recorded in `runs/signoff.csv`; the figures of release 1.1 are
+in `runs/route4_eco2.rst` and `doc/release_1.1.rst`. `runs/runs.csv` has
+every run and `runs/*.rst` their records.
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS 0 at sign-off | WNS +10.7 ps, no endpoint misses (`u_return/rotate_word` into the staging file; the flow's layout before the ECO: -3.3 ps on 2 endpoints) | route4 ECO 2, `signoff run` | met |
-| fabric clock `hclk` | 2,500 ps | inside the figure above | route4 ECO 2, `signoff run` | met |
-| hold, every mode at TT and FF | 0 ps | +5.0 ps at FF in func and shift (`u_lane_map` SRAM write data), +18.3 ps at TT | route4 ECO 2, `signoff run` | met |
-| insertion delay of `clk` at SS (routed, SPEF) | 350 ps | 297.0 ps at `u_line_buffer/read_line` registers | route4 ECO 2, `make clock-report` | met |
-| skew of `clk` at SS (routed, SPEF) | 80 ps | 68.9 ps, 228.0 ps (bank 1 high SRAM) to 297.0 ps | route4 ECO 2, `make clock-report` | met |
-| insertion delay and skew of `hclk` at SS | 350 ps and 80 ps | 89.5 to 101.0 ps, skew 11.4 ps | route4 ECO 2, `make clock-report` | met |
-| clock pin slew at TT | 60 ps | 48.9 ps worst | route4 ECO 2, `signoff run` | met |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | route4 ECO 2, `signoff run` | met |
-| routing on M1 to M7, supply on M8 and M9, no open or short | locked limits | layers kept, no short or open, no router marker | route4 ECO 2, `signoff run` | met |
-| LVS tracing of the GDS | no short or open | no short, no open net | route4 ECO 2, `signoff run` | met |
-| DRC | the kit's deck, no class beyond a stock block's | 0 markers outside the rules that stock blocks break | route4 ECO 2, `signoff run` | met |
-| static IR drop per rail at 2 mW per SRAM | 3% | VDD 2.10% (14.7 mV), VSS 1.05%, fed at the M9 pins | route4 ECO 2, `signoff run` | met |
-| power on the workload, TT | reported | 48.8 mW, 31.8 mW of it the SRAMs | route4 ECO 2, `signoff run` | reported |
-| SLVT share of cells | at most 35% | 835 of 68,152 cells (1.23%) | route4 ECO 2, `make layout-report` | met |
-| staging fence | fence and every staging cell inside the limits' box (142.0, 30.0) to (182.0, 131.0) um | fence 29.16 x 92.07 um inside the box; 9,903 of 9,903 staging cells inside the fence | route4 ECO 2, `make layout-report` | met |
-| die area | at most 34,000 um2 | 33,848 um2 | route4 ECO 2, `signoff run` | met |
-| utilization with macros | 52% at the start, at most 70% routed | 53% placed, 54.3% routed | route4 and its ECO 2, `make layout-report` | met |
-| scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,315 flops, shift through every chain intact on the final netlist | route4 ECO 2, `make scan-shift` | met |
-| control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | route4 ECO 2, `make four-state` | met |
+| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS 0 at sign-off | WNS +10.1 ps, no endpoint misses (`u_store/read_b_entry` into the L1 request data; release 1.1: +10.7 ps) | route4 ECO 3, `signoff run` | met |
+| fabric clock `hclk` | 2,500 ps | inside the figure above | route4 ECO 3, `signoff run` | met |
+| hold, every mode at TT and FF | 0 ps | +2.4 ps at FF in func and shift (a scan hop from `u_line_buffer/read_line` into `g_hold`), +20.2 ps at TT | route4 ECO 3, `signoff run` | met |
+| insertion delay of `clk` at SS (routed, SPEF) | 350 ps | 295.5 ps at `u_line_buffer/read_line` registers | route4 ECO 3, `make clock-report` | met |
+| skew of `clk` at SS (routed, SPEF) | 80 ps | 67.6 ps, 227.9 ps (bank 1 high SRAM) to 295.5 ps | route4 ECO 3, `make clock-report` | met |
+| insertion delay and skew of `hclk` at SS | 350 ps and 80 ps | 89.1 to 100.5 ps, skew 11.4 ps | route4 ECO 3, `make clock-report` | met |
+| clock pin slew at TT | 60 ps | 48.8 ps worst | route4 ECO 3, `signoff run` | met |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | route4 ECO 3, `signoff run` | met |
+| routing on M1 to M7, supply on M8 and M9, no open or short | locked limits | layers kept, no short or open, no router marker | route4 ECO 3, `signoff run` | met |
+| LVS tracing of the GDS | no short or open | no short, no open net, RVT masters included | route4 ECO 3, `signoff run` | met |
+| DRC | the kit's deck, no class beyond a stock block's | 0 markers outside the rules that stock blocks break | route4 ECO 3, `signoff run` | met |
+| static IR drop per rail at 2 mW per SRAM | 3% | VDD 2.10% (14.7 mV), VSS 1.05%, fed at the M9 pins | route4 ECO 3, `signoff run` | met |
+| power on the workload, TT | at most release 1.1's 48.77 mW | 48.06 mW, 31.8 mW of it the SRAMs, 0.82 mW leakage (release 1.1: 0.88) | route4 ECO 3, `signoff run` | met |
+| standard-cell leakage, every net at its Liberty mean | at most half of release 1.1's at SS (1,139.9 uW) | SS 0.63 V 100 C: 472.1 uW (release 1.1: 1,139.9); TT: 59.7 uW (release 1.1: 131.7); macros 773.4 uW at both | route4 ECO 3 and release 1.1, `make leakage-report` | met |
+| SLVT share of cells | at most 35% | 835 of 68,045 cells (1.23%); 59,699 RVT, 7,511 LVT | route4 ECO 3, `make layout-report` | met |
+| staging fence | fence and every staging cell inside the limits' box (142.0, 30.0) to (182.0, 131.0) um | fence 29.16 x 92.07 um inside the box; 9,903 of 9,903 staging cells inside the fence | route4 ECO 3, `make layout-report` | met |
+| die area | at most 34,000 um2 | 33,848 um2 | route4 ECO 3, `signoff run` | met |
+| utilization with macros | 52% at the start, at most 70% routed | 53% placed, 54.2% routed | route4 and its ECO 3, `make layout-report` | met |
+| scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,315 flops, shift through every chain intact on the final netlist with its RVT flops | route4 ECO 3, `make scan-shift` | met |
+| control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | route4 ECO 3, `make four-state` | met |
 | issue rate on unit-stride word loads held in the window | at least 0.98 of `LANES` per cycle | 8.0 of 8 lanes per cycle (1.0) | bench `test=workload` | met |
 | hit latency of a buffered unit-stride load | at most 12 cycles | 10 cycles | bench `test=latency` | met |
-| cells | planned 50,000, ceiling 100,000 | 64,300 at synthesis, 68,152 routed (taps, fill and decap left out) | route4 ECO 2 | met under the ceiling |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 15 of 15 items; 100% of lines and branches; 30 of 30 and 19 of 20 | CI function step, route4 ECO 2 `signoff run` | met |
-| RTL against the final netlist | every register proved or simulated equal | 7 of 7 items of the `rtl` check | route4 ECO 2, `signoff run` | met |
-| gate simulation, equivalence, crossings, structure | sign-off checks | every bench run passes on the synthesized and final netlists; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | route4 ECO 2, `signoff run` | met |
+| cells | planned 50,000, ceiling 100,000 | 64,300 at synthesis, 68,045 routed (taps, fill and decap left out) | route4 ECO 3 | met under the ceiling |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 15 of 15 items; 100% of lines and branches; 30 of 30 and 19 of 20 | CI function step, route4 ECO 3 `signoff run` | met |
+| RTL against the final netlist | every register proved or simulated equal | 7 of 7 items of the `rtl` check | route4 ECO 3, `signoff run` | met |
+| gate simulation, equivalence, crossings, structure | sign-off checks | every bench run passes on the synthesized and final netlists; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | route4 ECO 3, `signoff run` | met |
 
 The design has one level, so timing across levels does not apply.
 
@@ -92,32 +92,54 @@ the ECO cleared it, so the select registers were not duplicated.
 
 ### Open items that the table does not show
 
-* The ECO stage trims the `clk` skew after routing. The routed tree came
-  to 90.5 ps, and 22 swaps of tree cells on the earliest branches from SLVT
-  to LVT masters of the same footprint brought it to 67.8 ps, and to
-  68.9 ps once the hold cells were routed (`flow/eco_clock.tcl`). The tree
-  itself still gives 90.5 ps on its routed wires, so the flow needs the ECO
-  stage to meet the skew limit. The balance belongs in the tree step
-  (`flow/cts_tree.tcl`), but moving it there reruns the tree, global
-  routing and routing, so it was left.
-* Hold at FF is met by 4.96 ps with the ECO's 5 ps margin, at the lane map
-  SRAM's write data, so the margin came through with nothing to spare.
-* The ECO's router stopped twice with DRT-1231 on scan pins of cells that
-  the ECO did not touch, and the third attempt routed clean. The stage
-  retries up to four times, unrouting the nets of the pins listed so far,
-  and the cause was not found (`runs/route4_eco2.rst`).
-* The ECO stage's scripts changed after release 1.1 (a shared sink latency
-  proc with the clock report), which moves its key. Its extraction and
-  swap sessions gave the same swaps and figures as route4_eco2 on a scratch
-  copy, but the hold repair, routing and sign-off were not rerun, so
-  `make signoff` on this commit reruns the ECO stage (about 1 h 45 min)
-  and the sign-off (`runs/route4_eco2.rst`, Clean-up after the release).
+* Release 1.2 is not released. Its run, `make signoff SIGNOFF_FLAGS=--release`
+  in a clean clone with an empty `build/`, has not run to its end. A clean
+  clone of commit 3f860db rebuilt the flow's stages up to global routing
+  from an empty `build/`, and the release run goes on from them. Until then
+  `doc/integration.rst` and the views describe release 1.1.
+* Half of the leakage left is the `clk` tree's: its SLVT buffers and clock
+  gates hold 226 of the 472 uW at SS. The recovery leaves the tree as it is
+  (`doc/plan.rst`, Leakage), since an LVT or RVT tree is a change to the
+  tree step, which reruns the tree, global routing and routing.
+* The ECO stage trims the `clk` skew after routing. The routed tree came to
+  90.5 ps, and 22 swaps of tree cells on the earliest branches from SLVT to
+  LVT brought it to 67.8 ps (`flow/eco_clock.tcl`). The tree itself still
+  gives 90.5 ps, so the flow needs the ECO stage to meet the skew limit. The
+  balance, and the taps balanced by load (taps 3_3 and 3_1 drive 14 loads
+  each but take 55.7 and 36.3 ps), belong in the tree step
+  (`flow/cts_tree.tcl`), but moving them there reruns the tree, global
+  routing and routing, so they were left.
+* Hold at FF is met by 2.4 ps on route4_eco3, at a scan hop into
+  `u_line_buffer/g_hold`, under the ECO's own 5 ps margin. The ECO adds
+  hold cells only where hold is under 0 ps after its swaps, and the RVT
+  launch flops and logic took release 1.1's worst hold miss (-15.25 ps
+  before its hold cells) to +2.44 ps, so no hold cell was added.
+* The recovery moves a cell to RVT only where every setup path stays above
+  10 ps. 4,957 cells were refused and 2,516 had under 35 ps, mostly in the
+  staging file, the return network and the L1 request path. The rounds
+  take back every cell of a round on a broken path, so some refused cells
+  could have stayed RVT.
+* RVT is loaded from the ECO stage on. With RVT loaded in synthesis and
+  barred, Yosys wrote another netlist and every later stage moved, so
+  synthesis and the stages up to routing keep LVT and SLVT to keep release
+  1.1's layout (`mk/flow.mk`).
+* The ECO's routing stopped in release 1.1 on cut wire pieces that route4's
+  router left on scan pins (`runs/eco_route_cuts.rst`). `flow/eco_route.tcl`
+  now joins them before routing and routes once. The fix ran on a rebuilt
+  copy of release 1.1's pre-route database up to half of the router's first
+  round only, and route4_eco3 did not route.
+* The ECO stage's key moved with that fix (commit fe45ee9), after
+  route4_eco3 was built, so `make signoff` on this commit reruns the ECO
+  stage (about 30 minutes, with no routing on this layout) and the sign-off.
 * The trunk rule is made at twice the width by the tree step
   (`flow/cts_tree.tcl`, whose comment still says that the router builds the
   wide wire) and narrowed before detailed routing by `flow/route_trunk.tcl`.
   The rule belongs in the tree step at the default width, but that moves
   the tree's and global routing's keys and reruns them, so the fix sits in
   the routing stage until the next run from the tree.
+* The leakage report takes each cell's Liberty mean over its states. The
+  sign-off's power check reads the leakage on the bench's workload instead
+  (0.82 mW at TT with the macros on route4_eco3, 0.88 mW on release 1.1).
 * Mutant 94 of the sign-off (bit 20 of the dropped-response counter) needs
   a million stray responses, far too long for the bench runs of
   `design.json`, so the sign-off still counts it as a survivor. Its test,
@@ -179,12 +201,13 @@ Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI set, in two groups side by side: `signoff run --only lock,design,bench,mutants,coverage` and the long bench run (`make bench-long`) in one, the flow through global placement with its checks, `signoff run --early` on the placed database and the layout target check with its broken-input test in the other |
-| `make signoff` | the whole flow to GDS with the ECO stage (route4 on 8 threads: 49 minutes to the tree, 33 to global routing, detailed routing 85 on 14 threads, 11 to the final reports, 1 h 43 min for the ECO stage with its routing), then `signoff run` (about 45 minutes) and the project's scripts: `clock-report`, `layout-report`, `scan-shift` and `four-state`; it judges the ECO stage's layout, or the flow's with `SIGNOFF_LAYOUT=base`, and `SIGNOFF_FLAGS=--record` or `--release` is passed to `signoff run` |
+| `make signoff` | the whole flow to GDS with the ECO stage (route4 on 8 threads: 49 minutes to the tree, 33 to global routing, detailed routing 85 on 14 threads, 11 to the final reports, 30 minutes for the ECO stage without routing on route4), then `signoff run` (about 45 minutes) and the project's scripts: `clock-report`, `layout-report`, `leakage-report`, `scan-shift` and `four-state`; it judges the ECO stage's layout, or the flow's with `SIGNOFF_LAYOUT=base`, and `SIGNOFF_FLAGS=--record` or `--release` is passed to `signoff run` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage |
 | `make report-bad`, `make gate-bad` | the project's scripts failing on broken inputs |
-| `make layout-picture`, `make placement-picture`, `make clock-tree-picture` | PNGs of the streamed layout, of the placed cells by unit (full size and small), and of the `clk` tree's cells by level |
+| `make leakage-report` | standard-cell leakage at SS and TT by threshold flavour, cell class and unit, with the setup slack of the cells by unit at SS; fails over `LEAKAGE_MAX_UW` at SS (half of release 1.1's) |
+| `make layout-picture`, `make placement-picture`, `make clock-tree-picture`, `make flavour-picture` | PNGs of the streamed layout, of the placed cells by unit (full size and small), of the `clk` tree's cells by level, and of the cells by threshold flavour |
 | `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode; about 6 minutes on 2 threads in route2), their check against the routed design (about 13 minutes), and the check failing on broken views; `doc/integration.rst` explains them |
-| `make eco` | the ECO stage on the routed design's extracted parasitics (`flow/eco_extract.tcl`, `flow/eco_swap.tcl`): clock tree cells on the earliest `clk` branches swapped to a slower threshold flavour of the same footprint down to `ECO_SKEW_TARGET` (`flow/eco_clock.tcl`), then cells on the worst setup and hold paths swapped for masters of the same function and footprint within the SLVT limit, so that no wire changes; with `ECO_BUFFERS=1` and violations left, buffer repair with every other cell locked and routing of the touched nets follow (`flow/eco.tcl`, `flow/eco_route.tcl`) |
+| `make eco` | the ECO stage on the routed design's extracted parasitics (`flow/eco_extract.tcl`, `flow/eco_swap.tcl`): clock tree cells on the earliest `clk` branches swapped to a slower threshold flavour of the same footprint down to `ECO_SKEW_TARGET` (`flow/eco_clock.tcl`), then LVT cells with room swapped to RVT for leakage (`flow/eco_recover.tcl`), then cells on the worst setup and hold paths swapped for masters of the same function and footprint within the SLVT limit, so that no wire changes; with `ECO_BUFFERS=1` and violations left, buffer repair with every other cell locked and routing of the touched nets follow (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make views-summary VIEWS_RUN_NAME=...`, `make views-summary-bad` | the integration guide's outline, pin, strap, clock and Liberty tables printed from the views, and the summary failing on broken views |
 | `make model` | both Murphi models (outside CI, about 3 minutes); `make model-faults` shows each seeded fault caught |
 
