@@ -10,12 +10,14 @@ ports do, cycle by cycle, is specified in the interface document, *Sabah-LSU
 interface*, and is not repeated here.
 
 Every figure below names the run that produced it. The views come from the
-routed run ``route4_eco2``, which is route4's layout after its second ECO
-stage (``runs/route4_eco2.rst``).
+routed run ``route4_eco3``, which is route4's layout after its third ECO
+stage, the leakage recovery (``runs/route4_eco3.rst``). It differs from
+release 1.1's layout (``route4_eco2``) only in cell masters: most cells are
+RVT, no hold cell was added and no wire moved.
 
 The macro is signed off: ``signoff run`` on this layout ends SIGNOFF PASS,
 and the project's clock report, layout report, scan shift and four-state
-run pass (``runs/route4_eco2.rst``).
+run pass (``runs/route4_eco3.rst``).
 
 Figures that rest on the SRAM macros' typical-only models are marked as
 estimates.
@@ -29,9 +31,9 @@ stage's layout) and the parasitics of its sign-off run
 (``build/signoff/full/parasitics``). Set ``VIEWS_RESULTS`` and ``VIEWS_SPEF``
 to take them from another run. ``make views-check`` holds the views to the
 routed design (``runs/views_route2.rst`` for the check itself). On
-route4_eco2's views it passed 33 of 33 items, with the port timing of the
-views within 2.23 ps of the routed design at SS and 1.95 ps at FF
-(``runs/route4_eco2.rst``). ``make views-summary`` prints the outline, pin,
+route4_eco3's views it passed 33 of 33 items, with the port timing of the
+views within 2.25 ps of the routed design at SS and 1.82 ps at FF
+(``runs/route4_eco3.rst``). ``make views-summary`` prints the outline, pin,
 strap, clock and Liberty tables of this guide from a views folder
 (``scripts/views/summarize_views.py``).
 
@@ -83,7 +85,7 @@ Outline and orientation
 -----------------------
 
 The macro is 184.086 um wide and 183.87 um tall (33,848 um2), with its origin
-at the lower left corner (route4_eco2). Ten instances take 0.338 mm2. The LEF
+at the lower left corner (route4_eco3). Ten instances take 0.338 mm2. The LEF
 gives no symmetry, so place every instance in R0. Another orientation would
 move the interfaces off the edges that the shader core expects and the supply
 pins off the chip's strap grid.
@@ -93,7 +95,7 @@ Pins
 
 Every signal pin is 0.24 um long and as wide as its layer's minimum width,
 and it touches the outline. Positions along the edge are measured from the
-macro's origin (route4_eco2).
+macro's origin (route4_eco3).
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +156,7 @@ Supply pins and the chip grid
 -----------------------------
 
 The supply pins are the macro's own M9 straps, 1.6 um wide, running from y
-2.151 to 181.719 um. Each rail repeats every 21.6 um (route4_eco2).
+2.151 to 181.719 um. Each rail repeats every 21.6 um (route4_eco3).
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +201,7 @@ the clock pin driven ideally, as ``write_timing_model`` sees the block. The
 clock report times the same tree with the SDC's 5% derates and the BUFx4 that
 the SDC puts on each clock port.
 
-.. list-table:: Insertion delay from the clock pin (route4_eco2)
+.. list-table:: Insertion delay from the clock pin (route4_eco3)
    :header-rows: 1
 
    * - figure
@@ -207,47 +209,47 @@ the SDC puts on each clock port.
      - ``clk`` FF
      - ``hclk`` SS
      - ``hclk`` FF
-   * - view, earliest to latest sink, rise and fall
-     - 200.7 to 297.4 ps
-     - 140.7 to 222.2 ps
-     - 70.2 to 92.1 ps
-     - 49.9 to 62.3 ps
+   * - view, earliest to latest sink
+     - 200.5 to 296.1 ps (fall larger)
+     - 140.7 to 221.4 ps (fall larger)
+     - 69.9 to 91.7 ps (fall larger)
+     - 49.5 to 61.8 ps (fall larger)
    * - clock report, 5% OCV, port driven, latest arrival of each sink
-     - 228.0 to 297.0 ps
+     - 227.9 to 295.5 ps
      -
-     - 89.5 to 101.0 ps
+     - 89.1 to 100.5 ps
      -
    * - skew in the clock report
-     - 68.9 ps
+     - 67.6 ps
      -
      - 11.4 ps
      -
    * - mean arrival in the clock report
-     - 255.7 ps
+     - 255.5 ps
      -
-     - 93.7 ps
+     - 93.2 ps
      -
    * - mean register arrival, sign-off
-     - 237.1 ps
-     - 168.4 ps
-     - 87.0 ps
-     - 59.6 ps
+     - 236.8 ps
+     - 168.2 ps
+     - 86.6 ps
+     - 59.1 ps
 
 The view's figures are the larger of rise and fall, and the fall values are
 the larger ones for every clock. The mean register arrival at TT is
-192.4 ps for ``clk`` and 68.9 ps for ``hclk`` (route4_eco2 sign-off).
+192.2 ps for ``clk`` and 68.4 ps for ``hclk`` (route4_eco3 sign-off).
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS,
 so that the macro's registers meet the register file and the L1 on the
-spine. Both clocks of route4_eco2 meet them, ``clk`` with 297.0 ps and
-68.9 ps and ``hclk`` with 101.0 ps and 11.4 ps. The latest ``clk`` sink is a
+spine. Both clocks of route4_eco3 meet them, ``clk`` with 295.5 ps and
+67.6 ps and ``hclk`` with 100.5 ps and 11.4 ps. The latest ``clk`` sink is a
 line buffer register (``u_line_buffer/read_line[462]``), and the earliest is
-the bank 1 high line buffer SRAM at 228.0 ps. Balance the chip's tree so
+the bank 1 high line buffer SRAM at 227.9 ps. Balance the chip's tree so
 that each instance's ``clk`` pin leads the register file's and the L1's
-clock pins by the macro's mean register arrival, 237.1 ps at SS in
-route4_eco2's sign-off. The port budgets below count from that mean
+clock pins by the macro's mean register arrival, 236.8 ps at SS in
+route4_eco3's sign-off. The port budgets below count from that mean
 arrival at the macro's registers, so the macro's ports and its neighbours
-then share one clock edge. Treat ``hclk`` the same way with 87.0 ps.
+then share one clock edge. Treat ``hclk`` the same way with 86.6 ps.
 
 OpenSTA uses the view's clock tree path only while clocks are ideal. It then
 moves the capturing edge at the macro's clock pin earlier by the path (by
@@ -255,8 +257,8 @@ moves the capturing edge at the macro's clock pin earlier by the path (by
 are propagated, every arc of the view counts from the edge at the pin. OpenROAD's ``clock_tree_synthesis``
 takes the path as the pin's insertion unless you give
 ``-no_insertion_delay``. Check which of the rise and fall values your tree
-builder uses, since the fall values are larger (297.4 ps for the latest
-``clk`` sink at SS, route4_eco2).
+builder uses, since the fall values are larger (296.1 ps for the latest
+``clk`` sink at SS, route4_eco3).
 
 Port timing
 -----------
@@ -312,7 +314,7 @@ interface. Setup and hold count from the clock edge at the macro's pin, so
 they include the insertion above. Clock to output is read as a timer reads
 the view, at 5 fF plus the output pin's own capacitance.
 
-.. list-table:: Liberty arcs by interface (route4_eco2)
+.. list-table:: Liberty arcs by interface (route4_eco3)
    :header-rows: 1
 
    * - ports
@@ -323,45 +325,44 @@ the view, at 5 fF plus the output pin's own capacitance.
      - hold FF
      - clock to output FF
    * - ``iss_*``
-     - -84 to 131 ps
-     - 42 to 146 ps
-     - 380 to 388 ps
-     - -83 to 48 ps
-     - 72 to 123 ps
-     - 247 ps
+     - -30 to 197 ps
+     - -28 to 112 ps
+     - 425 to 439 ps
+     - -66 to 70 ps
+     - 48 to 111 ps
+     - 262 to 264 ps
    * - ``wb_*``
-     - 145 to 176 ps
-     - 54 to 96 ps
-     - 387 to 493 ps
-     - 35 to 47 ps
-     - 79 to 96 ps
-     - 249 to 300 ps
+     - 185 to 207 ps
+     - 35 to 71 ps
+     - 427 to 584 ps
+     - 45 to 57 ps
+     - 72 to 87 ps
+     - 263 to 325 ps
    * - ``l1_req_*``
-     - 103 to 123 ps
-     - 131 to 141 ps
-     - 389 to 539 ps
-     - 41 to 43 ps
-     - 104 to 112 ps
-     - 238 to 314 ps
+     - 156 to 157 ps
+     - 108 to 128 ps
+     - 419 to 650 ps
+     - 54 to 61 ps
+     - 96 to 107 ps
+     - 254 to 348 ps
    * - ``l1_rsp_*``
-     - -118 to 18 ps
-     - 29 to 157 ps
-     - 433 to 441 ps
-     - -102 to -22 ps
-     - 76 to 125 ps
-     - 262 to 265 ps
+     - -90 to 109 ps
+     - -55 to 132 ps
+     - 503 to 519 ps
+     - -89 to -9 ps
+     - 47 to 116 ps
+     - 287 ps
    * - ``ahb_*``
-     - 144 to 460 ps
-     - -181 to 10 ps
-     - 258 to 363 ps
-     - 68 to 240 ps
-     - -73 to 25 ps
-     - 148 to 201 ps
-
+     - 219 to 640 ps
+     - -269 to -17 ps
+     - 297 to 463 ps
+     - 94 to 298 ps
+     - -99 to 16 ps
+     - 162 to 231 ps
 ``write_timing_model`` sets the SDC's derates aside, so the views carry no
 on-chip variation. On the ports that the view check times, the block's own 5%
-derates add 16 to 29 ps to setup, hold and clock to output on ``clk`` and 10
-to 29 ps on ``hclk`` at SS (route4_eco2, ``make views-check``). Keep that
+derates add 17 to 31 ps to setup, hold and clock to output on ``clk`` and 11
+to 38 ps on ``hclk`` at SS (route4_eco3, ``make views-check``). Keep that
 margin at the chip, or derate the views' arcs there. Every port is
 registered, so no arc of the views passes through an SRAM, but the macro's
 internal timing around the SRAMs rests on their typical-only models with a
@@ -405,7 +406,7 @@ Scan
 The macro holds 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Hook
 each pair to your test controller's chain n, with ``scan_en`` from the test
 controller's shift enable. Chains 0 to 14 are on ``clk`` and hold 673 or 674
-flops, and chain 15 is on ``hclk`` and holds 208 flops (route4_eco2,
+flops, and chain 15 is on ``hclk`` and holds 208 flops (route4_eco3,
 ``make scan-shift``). Every scan flop inverts, since it has only an
 inverted output, so chains 0, 5 and 10, with 673 flops each, deliver their
 data inverted at ``scan_out`` and the others deliver it true. Shift at up to 100 MHz on both clocks, from one tester clock, with
@@ -416,18 +417,38 @@ See *Sabah-LSU interface*, section Scan.
 Power and IR drop
 -----------------
 
-On the testbench's sustained workload at TT, route4_eco2's sign-off puts the
-macro at 48.8 mW (0.88 mW of it leakage and 3.7 mW in the clock network), so
-ten instances draw about 488 mW. Sign-off counts 31.8 mW of the 48.8 mW in
+On the testbench's sustained workload at TT, route4_eco3's sign-off puts the
+macro at 48.1 mW (0.82 mW of it leakage and 3.7 mW in the clock network), so
+ten instances draw about 481 mW. Sign-off counts 31.8 mW of the 48.1 mW in
 the six SRAM macros, whose power comes from their typical-only models, so
 these figures are estimates.
 
+.. list-table:: Leakage with each cell at its Liberty mean over its states (``make leakage-report``)
+   :header-rows: 1
+
+   * - corner
+     - standard cells, route4_eco3
+     - standard cells, release 1.1
+     - SRAMs and register file
+   * - SS, 0.63 V, 100 C
+     - 472.1 uW
+     - 1,139.9 uW
+     - 773.4 uW
+   * - TT, 0.7 V, 25 C
+     - 59.7 uW
+     - 131.7 uW
+     - 773.4 uW
+
+Of the 472.1 uW at SS, 226 uW are the ``clk`` tree's SLVT buffers and clock
+gates. The SRAMs' figure is their single typical view at every corner, so
+it is an estimate.
+
 The specification allows 3% static IR drop on each rail, from the chip's
 supply to the cells, and the drops of the chip grid and the macro add.
-Route4_eco2's sign-off measures the macro alone, fed ideally at its M9 pins, with 2 mW for
+Route4_eco3's sign-off measures the macro alone, fed ideally at its M9 pins, with 2 mW for
 each SRAM as the specification sets it.
 
-.. list-table:: Static IR drop at TT, 0.7 V (route4_eco2 sign-off)
+.. list-table:: Static IR drop at TT, 0.7 V (route4_eco3 sign-off)
    :header-rows: 1
 
    * - rail
@@ -444,6 +465,6 @@ each SRAM as the specification sets it.
      - request queue register file, (6.3, 18.7) um
 
 The plan gives the macro 1.5% of each rail and the chip the other 1.5%.
-Route4_eco2 uses more than its share on ``VDD``, so the chip grid must hold
+Route4_eco3 uses more than its share on ``VDD``, so the chip grid must hold
 its own ``VDD`` drop to the macro's M9 pins within 0.90%.
 These drops rest on the SRAMs' assumed 2 mW each and are estimates.

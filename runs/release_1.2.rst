@@ -1,0 +1,54 @@
+Release 1.2: rebuild from an empty build folder
+================================================
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+with an empty ``build/``, so that every stage is rebuilt from committed
+files. It takes about five hours, and it is made in parts: each part goes
+on from the stages that the last one finished, since a stage is redone only
+when the content of its inputs changes.
+
+First part
+----------
+
+A clean clone of commit 3f860db at ``/tmp/rel12``, with ``build/`` linked to
+an empty folder, ran ``make grt`` and then ``make final`` on 8 threads, at a
+lower priority than the ECO and sign-off runs of route4_eco3 beside it. The
+flow's stages have the same keys at commit 3f860db as at release 1.1 (the
+ECO stage's key alone moved), so this part is the check that release 1.1's
+layout still rebuilds.
+
+The rebuilt stages were compared with route4's, which made release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - compared
+     - result
+   * - synthesis
+     - ``1_2_yosys.v``, ``1_synth.sdc``
+     - equal byte for byte
+   * - floorplan
+     - every instance's master, place and orientation, and every net's pin
+       count (68,007 instances)
+     - equal
+   * - placement
+     - the same (68,815 instances), and ``3_place.sdc``
+     - equal
+   * - clock tree
+     - the same (71,448 instances), and ``4_cts.sdc``
+     - equal
+
+An earlier attempt of this part, at commit 665bf57, loaded RVT in every stage
+and barred it there. Its Yosys netlist differed from release 1.1's in 67,087
+lines of ``1_2_yosys.v``, and every later stage moved (139,723 lines of the
+tree's instance list differed), so RVT is now loaded from the ECO stage on
+(``mk/flow.mk``). That attempt was stopped in detailed routing.
+
+Not yet run
+-----------
+
+Global routing, detailed routing and the final reports of this part were
+still running when this record was written. The ECO stage, the sign-off
+with ``--release``, the views and their check follow in the next part, at
+the release commit.
