@@ -311,7 +311,8 @@ misses a fixed requirement, and moderate where it costs margin.
      - ``tb/gate_cells.v`` models the RVT scan flops, plain flops and clock
        gates too.
      - ``make scan-shift four-state`` on the recovered netlist
-     - see ``runs/leakage_recovery.rst``
+     - passes on route4_eco3: 16 chains with 10,315 flops shift intact, and
+       four-state passes (``runs/route4_eco3.rst``)
    * - R29
      - The leakage report set every net to a duty of 0.5 and took the
        timer's leakage, which weighs ``(A * !Y)`` as if A and Y were
@@ -338,7 +339,9 @@ misses a fixed requirement, and moderate where it costs margin.
        cells only. The plan says which cells stay and why.
      - the recovery's report of endpoints under 10, 20 and 40 ps, before and
        after
-     - see ``runs/leakage_recovery.rst``
+     - passes on route4_eco3: setup +10.06 ps at sign-off, 7 endpoints under
+       10 ps before and after in the ECO, no SLVT cell changed; 171 endpoints
+       under 20 ps against 13 (``runs/route4_eco3.rst``)
    * - R31
      - The plan's slack table put no ``u_rotate`` cell under 200 ps, while the
        layout's worst path (10.72 ps) runs through them. The report extracted
@@ -357,7 +360,9 @@ misses a fixed requirement, and moderate where it costs margin.
        reruns the flow from synthesis. Clocking the SRAMs 30 ps early and
        the slower RVT launch flops cover the 5 ps.
      - sign-off hold at FF on the recovered layout
-     - see ``runs/leakage_recovery.rst``
+     - passes on route4_eco3: the SRAM inputs' worst hold at FF is +9.64 ps
+       (lane map write data), against +4.96 ps in release 1.1
+       (``runs/route4_eco3.rst``)
    * - R33
      - The ``hclk`` tree's dummy loads (``clkload0`` to ``clkload3``) drive
        nothing, so the recovery took them for logic and moved them to RVT.

@@ -38,6 +38,10 @@ The rebuilt stages were compared with route4's, which made release 1.1:
    * - clock tree
      - the same (71,448 instances), and ``4_cts.sdc``
      - equal
+   * - global routing
+     - the same (72,397 instances), ``5_1_grt.sdc`` and the routing
+       guides (``route.guide``)
+     - equal
 
 An earlier attempt of this part, at commit 665bf57, loaded RVT in every stage
 and barred it there. Its Yosys netlist differed from release 1.1's in 67,087
@@ -48,7 +52,7 @@ tree's instance list differed), so RVT is now loaded from the ECO stage on
 Not yet run
 -----------
 
-Global routing, detailed routing and the final reports of this part were
-still running when this record was written. The ECO stage, the sign-off
+Detailed routing and the final reports of this part were still running
+when this record was written. The ECO stage, the sign-off
 with ``--release``, the views and their check follow in the next part, at
 the release commit.

@@ -122,8 +122,60 @@ their 10 ps floor. Hold at FF fell to 2.44 ps because release 1.1's 107 hold
 cells are not in this layout: the RVT flops and logic delayed the scan hops
 and SRAM inputs that needed them.
 
+The SRAM inputs' worst hold at FF rose from +4.96 to +9.64 ps (lane map
+write data, ``wd_in[122]``), since their launch flops are RVT now.
+
 The 17 recorded figures were written to ``runs/signoff.csv``: setup and hold
 slack, power, cell area (9,313.9 um2) and wire length (695,670 um) changed.
+
+Paths that the swaps made critical
+----------------------------------
+
+Sign-off's setup slack at SS in func for every endpoint, on release 1.1's
+layout and on this one, whose wires are the same. The ten worst endpoints
+after the recovery, with their slack before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.1 (ps)
+     - route4_eco3 (ps)
+   * - ``u_store/read_b_entry[0]`` to ``u_store/l1_req_data[451]``
+     - 151.12
+     - 10.06
+   * - ``u_return/rotate_word[1]`` to ``u_staging/...group_data[0][0]``
+     - 52.38
+     - 10.14
+   * - ``u_alloc/last_changed[3]`` to ``u_req_queue/write_pointer[6]``
+     - 55.67
+     - 10.52
+   * - ``u_store/read_b_entry[1]`` to ``u_store/l1_req_data[52]``
+     - 140.23
+     - 10.62
+   * - ``u_alloc/last_line[40]`` to ``u_req_queue/write_data[22]``
+     - 36.06
+     - 10.71
+   * - ``u_return/rotate_word[19]`` to ``u_staging/...group_data[0][6]``
+     - 34.43
+     - 10.71
+   * - ``u_line_buffer/read_line[479]`` to ``u_staging/...group_data[3][17]``
+     - 18.39
+     - 10.80
+   * - ``u_return/rotate_word[10]`` to ``u_staging/...group_data[2][10]``
+     - 33.47
+     - 10.85
+   * - ``u_alloc/last_line[40]`` to ``u_alloc/entry_line[2][36]``
+     - 68.49
+     - 10.95
+   * - ``u_req_queue/prefetch[0][1]`` to ``u_store/assembly_lane[50][0]``
+     - 72.23
+     - 11.02
+
+Endpoints under 20, 40 and 100 ps went from 13, 98 and 1,264 to 171, 1,027
+and 3,195 (staging file 67 and store path 45 of the 171), and none is under
+10 ps. The L1 store data from the store's read register, with 140 to 151 ps
+before, took the largest share, since every cell on it changed.
 
 Repeatability
 -------------
