@@ -56,3 +56,10 @@ Detailed routing and the final reports of this part were still running
 when this record was written. The ECO stage, the sign-off
 with ``--release``, the views and their check follow in the next part, at
 the release commit.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit fe45ee9 with an empty ``HOME`` passed
+6 of 6 steps in 25 minutes, beside ``make views views-check`` and this
+rebuild.

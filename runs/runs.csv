@@ -82,3 +82,4 @@ route4_eco3_repeat,2026-12-22 01:10,8,the same ECO stage again from the same rou
 route4_eco3_signoff,2026-12-22 01:35,8,make signoff SIGNOFF_FLAGS=--record on route4_eco3: SIGNOFF PASS with 28 checks; leakage report 472.1 uW at SS and 59.7 uW at TT; power 48.06 mW,10.062,0,2.439,,0,32277,54.2,68045,route4_eco3.rst
 report_bad_leakage,2026-12-22 00:20,8,make report-bad on a copy of release 1.1's layout: every case failed its item; the four new leakage cases too,,,,,,,,,leakage_baseline.rst
 eco_route_cuts,2026-12-22 00:50,8,release 1.1's pre-route ECO database rebuilt with the scripts of 9ec34a5: the router stopped with DRT-1231 in round 0; with the wire pieces joined it passed 50% of round 0 and was stopped for memory,,,,,,,,,eco_route_cuts.rst
+ci_fe45ee9,2026-12-22 01:53,8,.ci/run in a clean clone with an empty HOME beside the views and the rebuild: 6 of 6 steps in 25 minutes,,,,,,,,,release_1.2.rst

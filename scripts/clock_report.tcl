@@ -72,15 +72,7 @@ proc report_run {} {
     set ::report_channel [open $output w]
   }
   report_line "clock_report: $database"
-  set inputs [list $database $sdc $config]
-  if {$spef ne ""} {
-    lappend inputs $spef
-  }
-  foreach path $inputs {
-    if {![file readable $path]} {
-      error "cannot read $path"
-    }
-  }
+  report_readable [concat $database $sdc $config $spef]
 
   # Read the SS Liberty that the flow repairs setup with
   set libraries [report_flow_list $config SLOW_LIB_FILES]
@@ -265,15 +257,4 @@ proc report_run {} {
   }
 }
 
-# Run every item and fail on anything unreadable
-if {[catch {report_run} message]} {
-  report_item 0 clock_report "cannot complete: $message"
-}
-report_line "clock_report: $::report_passed passed, $::report_failed failed"
-if {$::report_channel ne ""} {
-  close $::report_channel
-}
-if {$::report_failed > 0} {
-  exit 1
-}
-exit 0
+report_finish clock_report

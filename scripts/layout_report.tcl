@@ -264,15 +264,4 @@ proc report_run {} {
     [format "%.2f%% of the core outside the macros (at most %.1f%%)" $without_macros $utilization_max]
 }
 
-# Run every item and fail on anything unreadable
-if {[catch {report_run} message]} {
-  report_item 0 layout_report "cannot complete: $message"
-}
-report_line "layout_report: $::report_passed passed, $::report_failed failed"
-if {$::report_channel ne ""} {
-  close $::report_channel
-}
-if {$::report_failed > 0} {
-  exit 1
-}
-exit 0
+report_finish layout_report

@@ -93,15 +93,7 @@ proc report_run {} {
   }
   report_line "leakage_report: $database"
   set list [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
-  set inputs [list $database $sdc $config]
-  if {$spef ne ""} {
-    lappend inputs $spef
-  }
-  foreach path $inputs {
-    if {![file readable $path]} {
-      error "cannot read $path"
-    }
-  }
+  report_readable [concat $database $sdc $config $spef]
 
   # Read every flavour's Liberty at the corner, and the macros' views
   set libraries [report_flow_list $config $list]
@@ -297,15 +289,4 @@ proc report_run {} {
   }
 }
 
-# Run every item and fail on anything unreadable
-if {[catch {report_run} message]} {
-  report_item 0 leakage_report "cannot complete: $message"
-}
-report_line "leakage_report: $::report_passed passed, $::report_failed failed"
-if {$::report_channel ne ""} {
-  close $::report_channel
-}
-if {$::report_failed > 0} {
-  exit 1
-}
-exit 0
+report_finish leakage_report

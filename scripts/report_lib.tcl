@@ -24,6 +24,26 @@ proc report_item {ok name figure} {
   }
 }
 
+# Run every item of a report, fail on anything unreadable, and exit
+proc report_finish {name} {
+  if {[catch {report_run} message]} {
+    report_item 0 $name "cannot complete: $message"
+  }
+  report_line "$name: $::report_passed passed, $::report_failed failed"
+  if {$::report_channel ne ""} {
+    close $::report_channel
+  }
+  exit [expr {$::report_failed > 0}]
+}
+
+proc report_readable {paths} {
+  foreach path $paths {
+    if {![file readable $path]} {
+      error "cannot read $path"
+    }
+  }
+}
+
 proc report_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
