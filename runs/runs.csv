@@ -83,3 +83,5 @@ route4_eco3_signoff,2026-12-22 01:35,8,make signoff SIGNOFF_FLAGS=--record on ro
 report_bad_leakage,2026-12-22 00:20,8,make report-bad on a copy of release 1.1's layout: every case failed its item; the four new leakage cases too,,,,,,,,,leakage_baseline.rst
 eco_route_cuts,2026-12-22 00:50,8,release 1.1's pre-route ECO database rebuilt with the scripts of 9ec34a5: the router stopped with DRT-1231 in round 0; with the wire pieces joined it passed 50% of round 0 and was stopped for memory,,,,,,,,,eco_route_cuts.rst
 ci_fe45ee9,2026-12-22 01:53,8,.ci/run in a clean clone with an empty HOME beside the views and the rebuild: 6 of 6 steps in 25 minutes,,,,,,,,,release_1.2.rst
+rel12_rvt_everywhere,2026-12-21 23:44,8,clean clone of 665bf57 (RVT loaded and barred in every stage) from an empty build: Yosys netlist differed from release 1.1's in 67087 lines and every later stage moved; stopped in detailed routing,,,,,,,,,release_1.2.rst
+rel12_rebuild,2026-12-22 02:00,8,clean clone of 3f860db from an empty build: synthesis; floorplan; placement; clock tree and global routing equal to release 1.1's; detailed routing running,,,,,,,,,release_1.2.rst
