@@ -231,12 +231,13 @@ else
 fi
 
 # Turn two cells in five into their SLVT twins
+# RVT cells count too, since the recovered layout is mostly RVT.
 echo "report_bad: building slvt_swap"
 if make_case slvt_swap '
 set count 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name] || [incr count] % 5 > 1} {
+  if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin_name] || [incr count] % 5 > 1} {
     continue
   }
   set twin [[ord::get_db] findMaster $twin_name]

@@ -19,7 +19,9 @@ queue's register file in the south-west corner, and the staging register
 file in its fence on the east side beside the return network. The full-size
 picture with counts, the `clk` tree by level and the routed layout are in
 `runs/` (`route4_placement.png`, `route4_clock_tree.png`, `route4.png`,
-and `route4_eco2.png` for the signed-off ECO layout).
+`route4_eco2.png` for release 1.1's ECO layout, and `route4_eco3.png` and
+`route4_eco3_flavour.png`, the cells by threshold flavour, for the leakage
+recovery).
 
 ## Status
 
