@@ -177,6 +177,15 @@ and 3,195 (staging file 67 and store path 45 of the 171), and none is under
 10 ps. The L1 store data from the store's read register, with 140 to 151 ps
 before, took the largest share, since every cell on it changed.
 
+Broken inputs
+-------------
+
+``make report-bad`` on this layout first failed one case of its own: the
+copy that turns two cells in five from LVT to SLVT reached only 5% SLVT,
+since most cells are RVT now, and the layout report passed it. The case now
+swaps RVT cells too, and the rerun failed every broken input on its item
+(``report_bad: 0 cases failed``), the four leakage cases among them.
+
 Repeatability
 -------------
 

@@ -85,3 +85,4 @@ eco_route_cuts,2026-12-22 00:50,8,release 1.1's pre-route ECO database rebuilt w
 ci_fe45ee9,2026-12-22 01:53,8,.ci/run in a clean clone with an empty HOME beside the views and the rebuild: 6 of 6 steps in 25 minutes,,,,,,,,,release_1.2.rst
 rel12_rvt_everywhere,2026-12-21 23:44,8,clean clone of 665bf57 (RVT loaded and barred in every stage) from an empty build: Yosys netlist differed from release 1.1's in 67087 lines and every later stage moved; stopped in detailed routing,,,,,,,,,release_1.2.rst
 rel12_rebuild,2026-12-22 02:00,8,clean clone of 3f860db from an empty build: synthesis; floorplan; placement; clock tree and global routing equal to release 1.1's; detailed routing running,,,,,,,,,release_1.2.rst
+report_bad_eco3,2026-12-22 02:40,8,make report-bad on route4_eco3: the SLVT case did not break the mostly RVT layout (1 case failed); with RVT cells swapped too every case failed its item,,,,,,,,,route4_eco3.rst
