@@ -42,6 +42,10 @@ The rebuilt stages were compared with route4's, which made release 1.1:
      - the same (72,397 instances), ``5_1_grt.sdc`` and the routing
        guides (``route.guide``)
      - equal
+   * - detailed routing and final reports
+     - ``6_final.def``, ``6_final.v``, ``6_final.sdc``, ``5_route.sdc``, and
+       ``6_final.spef`` without its date line
+     - equal
 
 An earlier attempt of this part, at commit 665bf57, loaded RVT in every stage
 and barred it there. Its Yosys netlist differed from release 1.1's in 67,087
@@ -49,13 +53,26 @@ lines of ``1_2_yosys.v``, and every later stage moved (139,723 lines of the
 tree's instance list differed), so RVT is now loaded from the ECO stage on
 (``mk/flow.mk``). That attempt was stopped in detailed routing.
 
+Second part
+-----------
+
+The clone was brought to commit 7049e45 and ``make signoff
+SIGNOFF_FLAGS=--release`` started there at 03:09. Every flow stage was up to
+date by its key, and the ECO stage ran in 22 minutes. It made the same
+recovery as route4_eco3 (59,699 of 67,172 candidates to RVT, 1,139.4 to
+471.9 uW at SS on its own figures) and kept the swapped design without
+buffer repair or routing. Its layout equals route4_eco3's, which is signed
+off (``runs/route4_eco3.rst``): ``6_final.def``, ``6_final.v`` and
+``6_final.sdc`` are equal byte for byte, the SPEF but for its date line and
+the GDS but for its time stamps. ``signoff run --release`` then started on
+it.
+
 Not yet run
 -----------
 
-Detailed routing and the final reports of this part were still running
-when this record was written. The ECO stage, the sign-off
-with ``--release``, the views and their check follow in the next part, at
-the release commit.
+The sign-off with ``--release`` was still running when this part ended, so
+it, the project's scripts on the release layout, and the views and their
+check from it follow in the next part, from the stages finished here.
 
 CI
 --

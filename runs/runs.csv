@@ -84,5 +84,6 @@ report_bad_leakage,2026-12-22 00:20,8,make report-bad on a copy of release 1.1's
 eco_route_cuts,2026-12-22 00:50,8,release 1.1's pre-route ECO database rebuilt with the scripts of 9ec34a5: the router stopped with DRT-1231 in round 0; with the wire pieces joined it passed 50% of round 0 and was stopped for memory,,,,,,,,,eco_route_cuts.rst
 ci_fe45ee9,2026-12-22 01:53,8,.ci/run in a clean clone with an empty HOME beside the views and the rebuild: 6 of 6 steps in 25 minutes,,,,,,,,,release_1.2.rst
 rel12_rvt_everywhere,2026-12-21 23:44,8,clean clone of 665bf57 (RVT loaded and barred in every stage) from an empty build: Yosys netlist differed from release 1.1's in 67087 lines and every later stage moved; stopped in detailed routing,,,,,,,,,release_1.2.rst
-rel12_rebuild,2026-12-22 02:00,8,clean clone of 3f860db from an empty build: synthesis; floorplan; placement; clock tree and global routing equal to release 1.1's; detailed routing running,,,,,,,,,release_1.2.rst
+rel12_rebuild,2026-12-22 03:08,8,clean clone of 3f860db from an empty build: synthesis; floorplan; placement; clock tree; global and detailed routing and final reports equal to release 1.1's (detailed routing 68 min on 14 threads),,,,,,,,,release_1.2.rst
 report_bad_eco3,2026-12-22 02:40,8,make report-bad on route4_eco3: the SLVT case did not break the mostly RVT layout (1 case failed); with RVT cells swapped too every case failed its item,,,,,,,,,route4_eco3.rst
+rel12_release_eco,2026-12-22 03:31,8,release run in the clean clone at 7049e45: every flow stage up to date; ECO stage in 22 min wrote route4_eco3's layout again (DEF; netlist; SDC equal; SPEF and GDS but dates); signoff run --release started,10.06,0,2.44,,,32277,54.2,68045,release_1.2.rst

@@ -30,8 +30,8 @@ detailed routing run to its end and an ECO stage, and through the whole
 sign-off, and is **signed off**. Release 1.1 (commit deb76c0,
 `doc/release_1.1.rst`) is route4's layout after its second ECO stage,
 route4_eco2. Release 1.2, the leakage recovery, is not released yet: its
-layout is signed off, but the release run from an empty `build/` has not
-run to its end.
+layout is signed off, and a clean rebuild from an empty `build/` wrote the
+same layout, but the release run's own sign-off has not run to its end.
 
 The ECO stage now recovers leakage (`flow/eco_recover.tcl`, `doc/plan.rst`,
 Leakage). On release 1.1's unchanged flow layout, its third run, route4_eco3,
@@ -95,10 +95,12 @@ the ECO cleared it, so the select registers were not duplicated.
 ### Open items that the table does not show
 
 * Release 1.2 is not released. Its run, `make signoff SIGNOFF_FLAGS=--release`
-  in a clean clone with an empty `build/`, has not run to its end. A clean
-  clone of commit 3f860db rebuilt the flow's stages up to global routing
-  from an empty `build/`, and the release run goes on from them. Until then
-  `doc/integration.rst` and the views describe release 1.1.
+  in a clean clone with an empty `build/`, has not run to its end. In a
+  clean clone every flow stage rebuilt equal to release 1.1's, and the ECO
+  stage at commit 7049e45 wrote route4_eco3's layout again, byte for byte
+  but for dates; the sign-off with `--release`, the views from it and the
+  release document follow (`runs/release_1.2.rst`). `doc/integration.rst`
+  and the views already describe route4_eco3.
 * Half of the leakage left is the `clk` tree's: its SLVT buffers and clock
   gates hold 226 of the 472 uW at SS. The recovery leaves the tree as it is
   (`doc/plan.rst`, Leakage), since an LVT or RVT tree is a change to the
