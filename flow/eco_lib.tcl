@@ -219,19 +219,7 @@ proc eco_count_slvt { } {
 # updated incrementally after a swap, whereas a path search through the
 # pins starts over, which made the swaps seven times slower.
 proc eco_through { inst } {
-  set pins [get_pins -of_objects $inst -filter "direction == output"]
-  set slacks {}
-  foreach property {slack_max slack_min} {
-    set worst ""
-    foreach pin $pins {
-      set slack [get_property $pin $property]
-      if { $slack < 1e20 && ($worst eq "" || $slack < $worst) } {
-        set worst $slack
-      }
-    }
-    lappend slacks $worst
-  }
-  return $slacks
+  return [list [report_worst_slack $inst slack_max] [report_worst_slack $inst slack_min]]
 }
 
 # Try an instance's candidates and keep the best

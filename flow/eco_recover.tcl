@@ -68,24 +68,10 @@ proc eco_recover_candidates { } {
 
 # Worst setup slack of a cell in ps, empty when no path is constrained
 # A logic cell's is the worst at its outputs. A flop's counts its inputs
-# too, for its own setup check. Other inputs are left out, since reading
-# every pin took 6 ms a cell on route4's layout.
+# too, for its own setup check.
 proc eco_recover_slack { cell } {
   set flop [string match SDF* [[[sta::sta_to_db_inst $cell] getMaster] getName]]
-  set worst ""
-  set pins [$cell pin_iterator]
-  while { [$pins has_next] } {
-    set pin [$pins next]
-    if { !$flop && ![$pin is_driver] } {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if { $slack < 1e20 && ($worst eq "" || $slack < $worst) } {
-      set worst $slack
-    }
-  }
-  $pins finish
-  return $worst
+  return [report_worst_slack $cell slack_max $flop]
 }
 
 # Endpoints under a margin, with their slacks
@@ -161,10 +147,17 @@ proc eco_recover_broken { round } {
 
 # Count the setup endpoints under 10, 20 and 40 ps
 proc eco_recover_near { } {
+  set slacks [lmap end [find_timing_paths -path_delay max -scenes slow -slack_max 40 \
+    -group_path_count 100000 -endpoint_path_count 1] { get_property $end slack }]
   set counts {}
   foreach limit {10 20 40} {
-    lappend counts [llength [find_timing_paths -path_delay max -scenes slow -slack_max $limit \
-      -group_path_count 100000 -endpoint_path_count 1]]
+    set count 0
+    foreach slack $slacks {
+      if { $slack < $limit } {
+        incr count
+      }
+    }
+    lappend counts $count
   }
   return [join $counts ", "]
 }
@@ -188,7 +181,7 @@ proc eco_recover_leakage { } {
   return [expr { $total * 1e6 }]
 }
 
-# Recover leakage and report every round to a stream
+# Recover leakage, report every round to a stream, and return the swaps
 proc eco_recover_note { start text } {
   puts "ECO recovery: $text at [expr { [clock seconds] - $start }] s"
 }
@@ -263,7 +256,7 @@ proc eco_recover { stream } {
   # Sum up by class and by the check that refused a cell
   set classes {}
   dict for {name master} $swapped {
-    set kind [expr { [string match SDF* [$master getName]] ? "flops" : ([regexp {(^|/)hold[0-9]+$} $name] ? "hold buffers" : "logic") }]
+    set kind [expr { [string match SDF* [$master getName]] ? "flops" : ([report_is_hold_buffer $name [$master getName]] ? "hold buffers" : "logic") }]
     dict incr classes $kind
   }
   set checks {}
@@ -278,6 +271,6 @@ proc eco_recover { stream } {
     [llength $left] $leakage_before $leakage_after [expr { [clock seconds] - $start }]]
   puts $stream "setup endpoints at the slow corner under 10, 20 and 40 ps after: [eco_recover_near]"
   puts $stream $summary
-  set ::eco_recovered $swapped
-  return $summary
+  puts "ECO $summary"
+  return [dict size $swapped]
 }

@@ -34,7 +34,7 @@ set report $::env(REPORTS_DIR)/eco_recover.rpt
 set stream [open $report w]
 set recovered [eco_recover $stream]
 close $stream
-puts "ECO $recovered, every round is listed in $report"
+puts "ECO: every recovery round is listed in $report"
 
 # Swap for setup, then for hold
 # Each swap takes a master of the same function and footprint, mostly the
@@ -51,7 +51,7 @@ puts $stream "result: kept, no gain (under ECO_SWAP_GAIN), hold or setup (refuse
   share (refused at the SLVT limit)"
 set setup_swaps [eco_swap_paths setup $stream]
 set hold_swaps [eco_swap_paths hold $stream]
-set summary "ECO swaps: $clock_swaps for clk skew, [dict size $::eco_recovered] to RVT, $setup_swaps for setup, $hold_swaps for hold, SLVT share [eco_count_slvt]\
+set summary "ECO swaps: $clock_swaps for clk skew, $recovered to RVT, $setup_swaps for setup, $hold_swaps for hold, SLVT share [eco_count_slvt]\
   (limit $::env(ECO_SLVT_SHARE)%)"
 puts $stream $summary
 close $stream

@@ -1,5 +1,7 @@
 # Floorplan and scan target check
 
+source [file join [file dirname [info script]] report_lib.tcl]
+
 set ::check_passed 0
 set ::check_failed 0
 
@@ -23,20 +25,6 @@ proc check_setting {name default} {
     return $::env($name)
   }
   return $default
-}
-
-# Ask the flow for the value that a stage will see
-# The configuration may leave a variable to the platform, so make evaluates
-# it as the flow does.
-proc check_flow_variable {config name} {
-  if {![info exists ::env(FLOW_HOME)]} {
-    error "FLOW_HOME is not set, so $name cannot be read"
-  }
-  set output [exec make -s -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$config print-$name 2>@1]
-  if {![regexp -line "^$name: *(\\S+)\\s*$" $output -> value]} {
-    error "the flow does not set $name"
-  }
-  return $value
 }
 
 # Read one key of a table in the limits file
@@ -525,7 +513,7 @@ proc check_run {} {
   set limit_supply [check_toml_value $limits routing top_supply_layer]
   set max_layer [check_setting MAX_ROUTING_LAYER ""]
   if {$max_layer eq ""} {
-    set max_layer [check_flow_variable $config MAX_ROUTING_LAYER]
+    set max_layer [report_flow_list $config MAX_ROUTING_LAYER]
   }
   set tech [ord::get_db_tech]
   set top_level [[$tech findLayer $limit_layer] getRoutingLevel]

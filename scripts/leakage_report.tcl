@@ -30,13 +30,13 @@ proc leak_class {inst master kind clocked} {
   if {[string match ICG* $name]} {
     return "clock gates"
   }
-  if {[regexp {^(SDF|DFF|ASYNC|DLL|DHL)} $name]} {
+  if {[report_is_register $name]} {
     return flops
   }
   if {[dict exists $clocked [$inst getName]]} {
     return "clock tree"
   }
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|HB)} $name]} {
+  if {[report_is_hold_buffer [$inst getName] $name]} {
     return "hold buffers"
   }
   return logic
@@ -47,18 +47,6 @@ proc leak_unit {name} {
   set name [string map {\\ ""} $name]
   set slash [string first / $name]
   return [expr {$slash < 0 ? "top" : [string range $name 0 [expr {$slash - 1}]]}]
-}
-
-# Worst setup slack through a cell's outputs in ps, or "" if unconstrained
-proc leak_slack {cell} {
-  set worst ""
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return $worst
 }
 
 proc leak_bin {slack edges} {
@@ -181,7 +169,7 @@ proc report_run {} {
     }
     set slack ""
     if {$timed && $class in {logic flops "hold buffers"}} {
-      set slack [leak_slack $cell]
+      set slack [report_worst_slack $cell slack_max]
     }
     lappend rows [list [$inst getName] [$master getName] $flavour $class [leak_unit [$inst getName]] $leakage $slack]
   }

@@ -88,6 +88,37 @@ proc report_sink_latency {pin clock {bound max}} {
   return [expr {$arrival - [sta::time_sta_ui [$clock time $edge]]}]
 }
 
+# Tell registers and hold buffers by their names
+# Flops and latches go by master; a hold buffer is a buffer or delay cell
+# that repair named hold<N>.
+proc report_is_register {master_name} {
+  return [regexp {^(SDF|DFF|ASYNC|DLL|DHL)} $master_name]
+}
+
+proc report_is_hold_buffer {name master_name} {
+  return [expr {[regexp {(^|/)hold[0-9]+$} $name] && [regexp {^(BUF|HB)} $master_name]}]
+}
+
+# Worst slack of one property over a cell's output pins, or all its pins
+# Empty where no path is constrained. The pin iterator keeps the reading
+# cheap: through get_pins it took 6 ms a cell on route4's layout.
+proc report_worst_slack {cell property {every_pin 0}} {
+  set worst ""
+  set pins [$cell pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {!$every_pin && ![$pin is_driver]} {
+      continue
+    }
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < 1e20 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  $pins finish
+  return $worst
+}
+
 # Sort a master into macro, fill, decap, tap or logic
 # Fill and decap cells are both of class CORE SPACER in ASAP7, so the name
 # tells them apart. Tie cells and every buffer count as logic.
@@ -201,7 +232,7 @@ proc report_clock_cells {block} {
       }
       set master [[$inst getMaster] getName]
       if {[string match ICG* $master] || ($inputs == 1 && [llength $outputs] <= 1 && [report_kind [$inst getMaster]] eq "logic"
-        && ![regexp {^(SDF|DFF|ASYNC|DLL|DHL)} $master])} {
+        && ![report_is_register $master])} {
         dict set cells $name 1
         lappend nets {*}$outputs
       }
