@@ -70,9 +70,12 @@ it.
 Not yet run
 -----------
 
-The sign-off with ``--release`` was still running when this part ended, so
-it, the project's scripts on the release layout, and the views and their
-check from it follow in the next part, from the stages finished here.
+The sign-off with ``--release`` was stopped ten minutes in, to free the
+machine for the checks of commit ae27102. That commit moved the ECO stage's
+key, so the next part reruns the ECO stage (about 22 minutes, and the same
+layout by ``runs/route4_eco3.rst``), then the sign-off with ``--release``,
+the project's scripts, and the views and their check, from the flow stages
+finished here.
 
 CI
 --

@@ -197,6 +197,14 @@ and figures. Their SPEFs differ in the ``*DATE`` line only, their GDS files
 in the time stamps of the library and structure records only (219 records),
 and the recovery reports in the seconds that each round took.
 
+A third run, with the ECO scripts of commit ae27102 (the worst-slack,
+register and hold-buffer lookups shared in ``scripts/report_lib.tcl``, one
+path search for the near-critical counts), wrote the same ``6_final.def``,
+``6_final.v``, ``6_final.sdc``, clock, swap and figure reports, and a
+recovery report equal but for the seconds. The leakage report on route4_eco3
+with those scripts read 472.07 uW at SS and the same slack table. The
+sign-off was not rerun on that commit.
+
 Trials before this run
 ----------------------
 

@@ -46,7 +46,8 @@ stage run twice from the same routed database gave the same layout.
 
 Figures below come from route4's flow (commit 3c39a56, RTL of commit
 dccaf1c, frozen) and its third ECO stage (scripts of commit 3f860db; the
-later ECO routing fix of commit fe45ee9 does not run on this layout), from
+ECO scripts of commit ae27102 wrote the same layout again, and the ECO
+routing fix of commit fe45ee9 does not run on this layout), from
 the runs named in the last column. `signoff run` is the full sign-off of
 that layout, recorded in `runs/signoff.csv`; the figures of release 1.1 are
 in `runs/route4_eco2.rst` and `doc/release_1.1.rst`. `runs/runs.csv` has
@@ -98,8 +99,10 @@ the ECO cleared it, so the select registers were not duplicated.
   in a clean clone with an empty `build/`, has not run to its end. In a
   clean clone every flow stage rebuilt equal to release 1.1's, and the ECO
   stage at commit 7049e45 wrote route4_eco3's layout again, byte for byte
-  but for dates; the sign-off with `--release`, the views from it and the
-  release document follow (`runs/release_1.2.rst`). `doc/integration.rst`
+  but for dates. Its sign-off with `--release` was stopped, so the release
+  run goes on from the rebuilt flow stages with the ECO stage (whose key
+  has moved since), the sign-off, the views and the release document
+  (`runs/release_1.2.rst`). `doc/integration.rst`
   and the views already describe route4_eco3.
 * Half of the leakage left is the `clk` tree's: its SLVT buffers and clock
   gates hold 226 of the 472 uW at SS. The recovery leaves the tree as it is
@@ -132,9 +135,12 @@ the ECO cleared it, so the select registers were not duplicated.
   now joins them before routing and routes once. The fix ran on a rebuilt
   copy of release 1.1's pre-route database up to half of the router's first
   round only, and route4_eco3 did not route.
-* The ECO stage's key moved with that fix (commit fe45ee9), after
-  route4_eco3 was built, so `make signoff` on this commit reruns the ECO
-  stage (about 30 minutes, with no routing on this layout) and the sign-off.
+* The ECO stage's key moved after route4_eco3 was signed off, with the
+  routing fix (commit fe45ee9) and shared report procs (commits 68a9b13 and
+  ae27102), so `make signoff` on this commit reruns the ECO stage (about 30
+  minutes, with no routing on this layout) and the sign-off. The ECO stage
+  of commit ae27102 wrote route4_eco3's layout again, byte for byte
+  (`runs/route4_eco3.rst`), but the sign-off was not rerun on it.
 * The trunk rule is made at twice the width by the tree step
   (`flow/cts_tree.tcl`, whose comment still says that the router builds the
   wide wire) and narrowed before detailed routing by `flow/route_trunk.tcl`.
