@@ -82,4 +82,5 @@ CI
 
 ``.ci/run`` in a clean clone of commit fe45ee9 with an empty ``HOME`` passed
 6 of 6 steps in 25 minutes, beside ``make views views-check`` and this
-rebuild.
+rebuild, and in a clean clone of commit ae27102, whose layout check reads
+through ``scripts/report_lib.tcl``, 6 of 6 in 23 minutes.

@@ -89,3 +89,4 @@ report_bad_eco3,2026-12-22 02:40,8,make report-bad on route4_eco3: the SLVT case
 rel12_release_eco,2026-12-22 03:31,8,release run in the clean clone at 7049e45: every flow stage up to date; ECO stage in 22 min wrote route4_eco3's layout again (DEF; netlist; SDC equal; SPEF and GDS but dates); signoff run --release started,10.06,0,2.44,,,32277,54.2,68045,release_1.2.rst
 route4_eco3_scripts_ae27102,2026-12-22 04:02,8,the ECO stage with the scripts of ae27102 (shared report procs) from the same routed database (variant base2): DEF; netlist; SDC and swap reports equal to route4_eco3's; sign-off not rerun,10.06,0,2.44,,,32277,54.2,68045,route4_eco3.rst
 rel12_release_signoff_stopped,2026-12-22 03:40,8,signoff run --release in the clean clone at 7049e45 stopped ten minutes in to free the machine; to be rerun,,,,,,,,,release_1.2.rst
+ci_ae27102,2026-12-22 04:04,8,.ci/run in a clean clone with an empty HOME (check_layout.tcl reading through report_lib.tcl): 6 of 6 steps in 23 minutes,,,,,,,,,release_1.2.rst

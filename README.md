@@ -164,13 +164,14 @@ the ECO cleared it, so the select registers were not duplicated.
   that the flow drops are traced there: the floorplan step removes unread
   bits of the lane map's and the request queue's prefetch entries (route4:
   10,718 flops synthesized, 10,331 placed).
-* CI misses its 20-minute aim in four of five recent runs, and its time
+* CI misses its 20-minute aim in five of six recent runs, and its time
   varies with the machine. `.ci/run` in clean clones with an empty `HOME`
   passed 6 of 6 steps each time: 28.1 minutes at commit b50b6de on an
   otherwise idle machine, 18.3 minutes at commit 92c3cfe with
   `make views-check` (2 threads) beside it, 25.9 minutes at commit 81dda0b
   and 21.3 minutes at commit 85e2803, both on an otherwise idle machine, and
-25 minutes at commit fe45ee9 beside the views and a flow rebuild. The three runs made the same global
+25 minutes at commit fe45ee9 beside the views and a flow rebuild, and 23
+minutes at commit ae27102 beside an ECO run. The three runs made the same global
   placement (the same overflow and wire length trace), whose step took 813,
   530 and 833 s, and synthesis on one thread took 201, 148 and 172 s. The flow
   group sets the time: synthesis, the floorplan and timing-driven global
