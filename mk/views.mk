@@ -57,19 +57,30 @@ $(VIEWS_OUT)/netlist/sabah_lsu.v: $(VIEWS_ODB) $(VIEWS_SPEF)/SS.spef scripts/vie
 	@tail -1 $(VIEWS_LOGS)/netlist.log
 
 # Characterize each corner in a session of its own, and copy its SPEF
+# The Liberty view takes the outline's area from the abstract and the
+# block's leakage from the leakage report at its corner.
 # $(1) corner, $(2) Liberty name, $(3) SPEF name
 define views_corner
 $(VIEWS_OUT)/spef/$(3).spef: $(VIEWS_SPEF)/$(1).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_OUT)/lib/$(2).lib: $(VIEWS_ODB) $(VIEWS_SPEF)/$(1).spef $(VIEWS_OUT)/work/sabah_lsu_func_undriven.sdc scripts/views/write_liberty.tcl scripts/views/liberty_supply.py $(VIEWS_SCRIPTS)
+# The block's leakage at the corner, from the project's leakage report
+$(VIEWS_OUT)/work/leakage_$(1).rpt: $(VIEWS_ODB) $(VIEWS_SPEF)/$(1).spef scripts/leakage_report.tcl scripts/report_lib.tcl
+	@mkdir -p $(VIEWS_LOGS) $$(@D)
+	REPORT_ODB=$(VIEWS_ODB) REPORT_SPEF=$(VIEWS_SPEF)/$(1).spef LEAKAGE_CORNER=$(1) REPORT_OUT=$(VIEWS_OUT)/work/leakage_$(1).tmp \
+	  openroad -no_init -threads $(VIEWS_THREADS) -exit scripts/leakage_report.tcl > $(VIEWS_LOGS)/leakage_$(1).log 2>&1 || { tail -3 $(VIEWS_LOGS)/leakage_$(1).log; exit 1; }
+	mv $(VIEWS_OUT)/work/leakage_$(1).tmp $$@
+
+$(VIEWS_OUT)/lib/$(2).lib: $(VIEWS_ODB) $(VIEWS_SPEF)/$(1).spef $(VIEWS_OUT)/work/sabah_lsu_func_undriven.sdc scripts/views/write_liberty.tcl scripts/views/liberty_supply.py $(VIEWS_SCRIPTS) \
+  $(VIEWS_OUT)/work/leakage_$(1).rpt $(VIEWS_OUT)/lef/sabah_lsu.lef
 	@mkdir -p $(VIEWS_LOGS) $$(@D)
 	$(VIEWS_RUN) VIEWS_CORNER=$(1) VIEWS_SPEF_FILE=$(VIEWS_SPEF)/$(1).spef VIEWS_SDC=$(VIEWS_OUT)/work/sabah_lsu_func_undriven.sdc \
 	  VIEWS_LIBRARY=$(2) VIEWS_OUT=$(VIEWS_OUT)/work/$(2)_tool.lib \
 	  $(OPENROAD_VIEWS) scripts/views/write_liberty.tcl > $(VIEWS_LOGS)/lib_$(1).log 2>&1 || { tail -3 $(VIEWS_LOGS)/lib_$(1).log; exit 1; }
 	@grep '^views:' $(VIEWS_LOGS)/lib_$(1).log
-	$(PYTHON_EXE) scripts/views/liberty_supply.py --raw $(VIEWS_OUT)/work/$(2)_tool.lib --out $$@
+	$(PYTHON_EXE) scripts/views/liberty_supply.py --raw $(VIEWS_OUT)/work/$(2)_tool.lib --out $$@ \
+	  --corner $(1) --leakage-report $(VIEWS_OUT)/work/leakage_$(1).rpt --lef $(VIEWS_OUT)/lef/sabah_lsu.lef
 endef
 $(eval $(call views_corner,SS,$(VIEWS_LIB_SS),sabah_lsu_ss))
 $(eval $(call views_corner,FF,$(VIEWS_LIB_FF),sabah_lsu_ff))
@@ -77,7 +88,8 @@ $(eval $(call views_corner,FF,$(VIEWS_LIB_FF),sabah_lsu_ff))
 # Hold the views to the routed design
 VIEWS_CHECK = $(PYTHON_EXE) scripts/views/check_views.py --odb $(VIEWS_ODB) --gds $(VIEWS_RESULTS)/6_final.gds \
   --flow-config $(CURDIR)/flow/config.mk --func-sdc constraints/sabah_lsu_func.sdc \
-  --clock-report $(REPORT_FOLDER)/clock_report.rpt --signoff-timing $(VIEWS_SIGNOFF)/timing --threads $(VIEWS_THREADS)
+  --clock-report $(REPORT_FOLDER)/clock_report.rpt --signoff-timing $(VIEWS_SIGNOFF)/timing --threads $(VIEWS_THREADS) \
+  --leakage-reports $(VIEWS_OUT)/work --signoff-leakage $(REPORT_FOLDER)/leakage_SS.rpt
 
 views-check: views
 	$(VIEWS_CHECK) --views $(VIEWS_OUT) --out $(VIEWS_OUT)/check

@@ -3,7 +3,7 @@ Release 1.2: rebuild from an empty build folder
 
 The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
 with an empty ``build/``, so that every stage is rebuilt from committed
-files. It takes about five hours, and it is made in parts: each part goes
+files. It takes about five hours, and it was made in parts: each part goes
 on from the stages that the last one finished, since a stage is redone only
 when the content of its inputs changes.
 
@@ -67,15 +67,67 @@ off (``runs/route4_eco3.rst``): ``6_final.def``, ``6_final.v`` and
 the GDS but for its time stamps. ``signoff run --release`` then started on
 it.
 
-Not yet run
------------
+Third part: the release sign-off
+--------------------------------
 
-The sign-off with ``--release`` was stopped ten minutes in, to free the
-machine for the checks of commit ae27102. That commit moved the ECO stage's
-key, so the next part reruns the ECO stage (about 22 minutes, and the same
-layout by ``runs/route4_eco3.rst``), then the sign-off with ``--release``,
-the project's scripts, and the views and their check, from the flow stages
-finished here.
+The sign-off with ``--release`` of the second part was stopped ten minutes
+in, to free the machine for the checks of commit ae27102, and that commit
+moved the ECO stage's key. The third part ran in a fresh clean clone of
+commit 3005e8d at ``/tmp/rel12b``, with no local change and ``build/``
+linked to the folder of the first two parts. ``make signoff
+SIGNOFF_FLAGS=--release`` started at 04:35 and ended at 05:42 (8 threads).
+
+* Every flow stage, ``yosys`` to ``final``, was up to date by its key.
+* The ECO stage reran (21 minutes, 04:35 to 04:56) and made the same
+  swaps as route4_eco3: 22 clock cells for the skew (67.8 ps on its own
+  figure), 59,699 of 67,172 candidates to RVT (1,139.4 to 471.9 uW at SS),
+  3 setup swaps and no hold swap, so it kept the swapped design without
+  buffer repair or routing.
+* Its layout equals route4_eco3's: ``6_final.def``, ``6_final.v`` and
+  ``6_final.sdc`` byte for byte, ``6_final.spef`` but for its date line, and
+  ``6_final.gds`` but for its time stamps. ``6_1_fill.sdc`` has the same
+  lines, with two pairs of macro derate lines in another order.
+* ``signoff run --release`` took 1,925 s of checks::
+
+    PASS  slack        36 of 36 items passed, 381 s
+    PASS  power        4 of 4 items passed, 981 s
+    PASS  drc          3 of 3 items passed, 1806 s
+    PASS  clocks       16 of 16 items passed, 1925 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=48.062 period_ns=1 setup_slack_ns=0.010062 hold_slack_ns=0.002439 ...
+    SIGNOFF PASS sabah_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Under the release bars nothing may stand open, and ``signoff/pending``
+  is empty. The ``record`` check found the run's figures equal to
+  ``runs/signoff.csv``, which route4_eco3's recorded sign-off wrote.
+* The project's scripts in the same run passed, 6 of 6 steps with the
+  sign-off::
+
+    PASS  clk_insertion          295.5 ps at u_line_buffer/read_line[462]$_DFF_P_/CLK (at most 350.0 ps)
+    PASS  clk_skew               67.6 ps over all 10119 sinks (at most 80.0 ps)
+    PASS  hclk_insertion         100.5 ps at u_config/ahb_hreadyout$_SDFF_PP1_/CLK (at most 350.0 ps)
+    PASS  hclk_skew              11.4 ps over all 218 sinks (at most 80.0 ps)
+    PASS  slvt_share               835 of 68045 logic cells end in _ASAP7_75t_SL, 1.227% (at most 35.0%)
+    PASS  leakage_cells          472.07 uW of standard-cell leakage at SS (at most 569.95 uW)
+    PASS  leakage_cells          59.65 uW of standard-cell leakage at TT (no bar given, LEAKAGE_MAX_UW)
+    scan_shift: PASS, 16 chains with 10315 flops shift intact, 386 s
+    FOUR-STATE PASS: no control output unknown from clk edge 4 and hclk edge 2 to clk edge 167
+    signoff: 6 passed, 0 failed
+
+  The clock, layout and two leakage reports equal those of route4_eco3's
+  recorded sign-off but for the checkout's path.
+* ``make flavour-picture`` and ``make layout-picture`` on the release
+  layout wrote pictures equal byte for byte to
+  ``runs/route4_eco3_flavour.png`` (cells by threshold flavour) and
+  ``runs/route4_eco3.png``, so those two pictures are the release layout's.
+
+VIEWS_PART
+
+So every stage of release 1.2 was rebuilt from committed files in a clean
+clone with an empty ``build/``: the flow's stages at commit 3f860db (first
+part), and the ECO stage, the sign-off, the project's scripts and the views
+at commit 3005e8d (this part). Between those commits the flow's stage keys
+did not move; the ECO stage's did, and it reran here.
 
 CI
 --

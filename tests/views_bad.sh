@@ -76,6 +76,18 @@ rm "$work/tool_abstract/lef/sabah_lsu.lef"
 cp "$views/work/sabah_lsu_tool.lef" "$work/tool_abstract/lef/sabah_lsu.lef"
 expect_fail tool_abstract lef_pin_access
 
+# Leave the leakage out of the SS view
+make_case no_leakage
+rm "$work/no_leakage/lib/$lib_ss.lib"
+grep -v 'cell_leakage_power' "$views/lib/$lib_ss.lib" > "$work/no_leakage/lib/$lib_ss.lib"
+expect_fail no_leakage liberty_leakage_SS
+
+# Give the FF view its cells' area, as the timer writes it
+make_case cell_area
+rm "$work/cell_area/lib/$lib_ff.lib"
+sed 's/^\(    area : \)[0-9.]*;/\117179.781;/' "$views/lib/$lib_ff.lib" > "$work/cell_area/lib/$lib_ff.lib"
+expect_fail cell_area liberty_area_FF
+
 if [ $failed -eq 0 ]; then
   echo "views_bad: every broken case failed its item"
   exit 0

@@ -1,11 +1,18 @@
 #!/usr/bin/env python3
-# Supply pins of the Liberty view
+# Supply pins, area and leakage of the Liberty view
+#
+# write_timing_model gives the supplies as plain inputs, the cells' area
+# without a closing semicolon instead of the macro's outline, and no leakage.
+# This script names the rails, sets the area to the abstract's outline and
+# writes the block's leakage at the view's corner from the project's leakage
+# report of the same layout (scripts/leakage_report.tcl).
 
 import argparse
 import re
 import sys
 
 SUPPLIES = {"VDD": "primary_power", "VSS": "primary_ground"}
+CELL = 'cell ("sabah_lsu") {'
 
 
 def fail(text):
@@ -13,10 +20,36 @@ def fail(text):
     sys.exit(1)
 
 
+# The standard-cell and macro leakage of one corner, in uW
+def read_leakage(path, corner):
+    text = open(path).read()
+    failed = re.findall(r"^FAIL .*$", text, re.M)
+    if failed:
+        fail(f"{path} holds a failed item: {failed[0]}")
+    cells = re.findall(rf"^PASS  leakage_cells +([0-9.]+) uW of standard-cell leakage at (\w+)", text, re.M)
+    macros = re.findall(r"^ +macros \(SRAMs and register file\): ([0-9.]+) uW at (\w+)", text, re.M)
+    if len(cells) != 1 or len(macros) != 1:
+        fail(f"{path} gives {len(cells)} standard-cell and {len(macros)} macro leakage lines, expected one each")
+    if cells[0][1] != corner or macros[0][1] != corner:
+        fail(f"{path} is of corner {cells[0][1]}, the view of {corner}")
+    return float(cells[0][0]), float(macros[0][0])
+
+
+# The abstract's outline, in um2
+def read_outline(path):
+    match = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", open(path).read(), re.M)
+    if not match:
+        fail(f"{path} gives no SIZE")
+    return float(match.group(1)) * float(match.group(2))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--raw", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--leakage-report", required=True, help="the leakage report of the same layout at this corner")
+    parser.add_argument("--lef", required=True, help="the block's abstract")
     options = parser.parse_args()
     text = open(options.raw).read()
 
@@ -38,9 +71,35 @@ def main():
             fail(f"expected one timing-free pin {name} in {options.raw}, found {len(found)}")
         text = pattern.sub(lambda match: f'{match.group(1)}pg_pin("{name}") {{\n{match.group(1)}  voltage_name : {name};\n{match.group(1)}  pg_type : {kind};\n{match.group(1)}}}\n', text)
 
+    # Give the macro its outline's area and its leakage
+    unit = re.findall(r"^\s*leakage_power_unit\s*:\s*1pW\s*;", text, re.M)
+    if len(unit) != 1:
+        fail(f"{options.raw} does not give its leakage in pW")
+    if text.count(CELL) != 1:
+        fail(f"expected one {CELL} in {options.raw}, found {text.count(CELL)}")
+    area = re.compile(r"^(\s*)area : ([0-9.]+) *;?\n", re.M)
+    start = text.index(CELL)
+    match = area.search(text, start)
+    if not match or text.rfind("\n", start, match.start()) != start + len(CELL):
+        fail(f"{options.raw} gives no area on the line after {CELL}")
+    outline = read_outline(options.lef)
+    cells, macros = read_leakage(options.leakage_report, options.corner)
+    total = (cells + macros) * 1e6
+    text = (text[:match.start()] + f"{match.group(1)}area : {outline:.3f};\n" +
+            f"{match.group(1)}cell_leakage_power : {total:.1f};\n" + text[match.end():])
+
+    # Say where the leakage comes from in the library's comment
+    comment = re.compile(r'^(\s*)comment\s*:\s*"";\n', re.M)
+    if len(comment.findall(text)) != 1:
+        fail(f"expected one empty library comment in {options.raw}")
+    words = (f"cell_leakage_power at {options.corner}: standard cells {cells:.2f} uW and SRAMs and register file "
+             f"{macros:.2f} uW, each cell at its Liberty mean over its states")
+    text = comment.sub(lambda match: f'{match.group(1)}comment : "{words}";\n', text, count=1)
+
     with open(options.out, "w") as handle:
         handle.write(text)
-    print(f"liberty_supply: {options.out}, VDD at {voltage} V and VSS as supply pins")
+    print(f"liberty_supply: {options.out}, VDD at {voltage} V and VSS as supply pins, area {outline:.3f} um2, "
+          f"leakage {cells + macros:.2f} uW at {options.corner}")
 
 
 if __name__ == "__main__":
