@@ -9,15 +9,17 @@ what you need to place, power, clock, time and test those instances. What the
 ports do, cycle by cycle, is specified in the interface document, *Sabah-LSU
 interface*, and is not repeated here.
 
-Every figure below names the run that produced it. The views come from the
-routed run ``route4_eco3``, which is route4's layout after its third ECO
-stage, the leakage recovery (``runs/route4_eco3.rst``). It differs from
-release 1.1's layout (``route4_eco2``) only in cell masters: most cells are
-RVT, no hold cell was added and no wire moved.
+Every figure below names the run that produced it. The views are release
+1.2's (``doc/release_1.2.rst``): route4's layout after its third ECO stage,
+the leakage recovery, made first as run ``route4_eco3``
+(``runs/route4_eco3.rst``) and again, equal but for dates, by the release
+run (``runs/release_1.2.rst``). Figures named route4_eco3 hold for both. It
+differs from release 1.1's layout (``route4_eco2``) only in cell masters:
+most cells are RVT, no hold cell was added and no wire moved.
 
-The macro is signed off: ``signoff run`` on this layout ends SIGNOFF PASS,
-and the project's clock report, layout report, scan shift and four-state
-run pass (``runs/route4_eco3.rst``).
+The macro is signed off: ``signoff run --release`` on this layout ends
+SIGNOFF PASS, and the project's clock report, layout report, leakage
+report, scan shift and four-state run pass (``runs/release_1.2.rst``).
 
 Figures that rest on the SRAM macros' typical-only models are marked as
 estimates.
@@ -30,10 +32,10 @@ signoff`` judges (``build/flow/results/asap7/sabah_lsu/base_eco``, the ECO
 stage's layout) and the parasitics of its sign-off run
 (``build/signoff/full/parasitics``). Set ``VIEWS_RESULTS`` and ``VIEWS_SPEF``
 to take them from another run. ``make views-check`` holds the views to the
-routed design (``runs/views_route2.rst`` for the check itself). On
-route4_eco3's views it passed 33 of 33 items, with the port timing of the
-views within 2.25 ps of the routed design at SS and 1.82 ps at FF
-(``runs/route4_eco3.rst``). ``make views-summary`` prints the outline, pin,
+routed design (``runs/views_route2.rst`` for the check itself). On the
+release run's views it passed 38 of 38 items, the Liberty views' area and
+leakage among them, with the port timing of the views within 2.25 ps of
+the routed design at SS and 1.82 ps at FF (``runs/release_1.2.rst``). ``make views-summary`` prints the outline, pin,
 strap, clock and Liberty tables of this guide from a views folder
 (``scripts/views/summarize_views.py``).
 
@@ -53,7 +55,7 @@ strap, clock and Liberty tables of this guide from a views folder
    * - ``lib``
      - ``sabah_lsu_ss_0p63v_100c.lib``, ``sabah_lsu_ff_0p77v_0c.lib``
      - timing of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V,
-       0 C)
+       0 C), with the outline's area and the block's leakage
    * - ``netlist``
      - ``sabah_lsu.v``
      - flat Verilog of the routed design, without taps and fill
@@ -442,6 +444,12 @@ these figures are estimates.
 Of the 472.1 uW at SS, 226 uW are the ``clk`` tree's SLVT buffers and clock
 gates. The SRAMs' figure is their single typical view at every corner, so
 it is an estimate.
+
+The Liberty views give the whole block's leakage as ``cell_leakage_power``
+at their corner, standard cells and macros together, from the same report:
+1,245.47 uW at SS (472.07 and 773.40 uW) and 810.68 uW at FF, 0 C (37.28
+and 773.40 uW), with the split in the library's ``comment``. Their ``area``
+is the outline's, 33,847.9 um2 (release 1.2 run, ``make views``).
 
 The specification allows 3% static IR drop on each rail, from the chip's
 supply to the cells, and the drops of the chip grid and the macro add.

@@ -121,7 +121,37 @@ SIGNOFF_FLAGS=--release`` started at 04:35 and ended at 05:42 (8 threads).
   ``runs/route4_eco3_flavour.png`` (cells by threshold flavour) and
   ``runs/route4_eco3.png``, so those two pictures are the release layout's.
 
-VIEWS_PART
+Views
+-----
+
+In the same clone, after the sign-off, ``make views views-check`` built the
+views from the release layout and the release run's parasitics and passed
+33 of 33 items in 18 minutes on 2 threads, with port timing within 2.25 ps
+of the routed design at SS and 1.82 ps at FF, as on route4_eco3.
+
+Those views had no leakage: ``write_timing_model`` writes none, and it
+gives the cells' summed area (17,179.8 um2, without its semicolon) in place
+of the macro's outline. Commit f395bc8 makes ``make views`` run the leakage
+report at each view's corner and write ``cell_leakage_power`` (standard
+cells and macros) and the outline's area into the Liberty views, and adds
+five items to ``make views-check`` and two cases to ``make views-bad``. In
+a clean clone of f395bc8 at ``/tmp/rel12c`` on the same ``build/``,
+``make views views-check views-bad`` took 19 minutes::
+
+    PASS  liberty_area_SS              area 33847.893 um2, the abstract's outline 33847.893 um2
+    PASS  liberty_leakage_SS           view 1245.47 uW; leakage report at SS 472.07 uW of standard cells and 773.40 uW of macros
+    PASS  leakage_report_SS            views' report 472.07 uW of standard cells, .../build/reports/leakage_SS.rpt 472.07 uW
+    PASS  port_timing_SS               46 of 46 figures, worst difference 2.25 ps (at most 3.0)
+    PASS  liberty_area_FF              area 33847.893 um2, the abstract's outline 33847.893 um2
+    PASS  liberty_leakage_FF           view 810.68 uW; leakage report at FF 37.28 uW of standard cells and 773.40 uW of macros
+    PASS  port_timing_FF               46 of 46 figures, worst difference 1.82 ps (at most 3.0)
+    views_check: 38 passed, 0 failed
+    views_bad: no_leakage passed, the check exits 1 with FAIL liberty_leakage_SS view None uW; ...
+    views_bad: cell_area passed, the check exits 1 with FAIL liberty_area_FF area 17179.781 um2, the abstract's outline 33847.893 um2
+    views_bad: every broken case failed its item
+
+``make views-summary`` on these views printed the same tables as on
+route4_eco3's.
 
 So every stage of release 1.2 was rebuilt from committed files in a clean
 clone with an empty ``build/``: the flow's stages at commit 3f860db (first

@@ -90,3 +90,6 @@ rel12_release_eco,2026-12-22 03:31,8,release run in the clean clone at 7049e45: 
 route4_eco3_scripts_ae27102,2026-12-22 04:02,8,the ECO stage with the scripts of ae27102 (shared report procs) from the same routed database (variant base2): DEF; netlist; SDC and swap reports equal to route4_eco3's; sign-off not rerun,10.06,0,2.44,,,32277,54.2,68045,route4_eco3.rst
 rel12_release_signoff_stopped,2026-12-22 03:40,8,signoff run --release in the clean clone at 7049e45 stopped ten minutes in to free the machine; to be rerun,,,,,,,,,release_1.2.rst
 ci_ae27102,2026-12-22 04:04,8,.ci/run in a clean clone with an empty HOME (check_layout.tcl reading through report_lib.tcl): 6 of 6 steps in 23 minutes,,,,,,,,,release_1.2.rst
+rel12_release_signoff,2026-12-22 05:42,8,release run in a clean clone of 3005e8d: flow stages up to date; ECO stage reran in 21 min and wrote route4_eco3's layout (DEF; netlist; SDC equal; SPEF and GDS but dates); signoff run --release SIGNOFF PASS 29 checks with record 19 of 19; scripts 6 of 6,10.06,0,2.44,,0,32277,54.2,68045,release_1.2.rst
+rel12_views,2026-12-22 05:59,8,make views views-check on the release run at 3005e8d: 33 of 33 in 18 min; port timing within 2.25 ps at SS and 1.82 ps at FF; the Liberty views had no leakage and the cells' area,,,,,,,,,release_1.2.rst
+rel12_views_leakage,2026-12-22 06:12,8,make views views-check views-bad in a clean clone of f395bc8 on the release layout: 38 of 38 with the Liberty views' leakage (1245.47 uW at SS; 810.68 uW at FF) and area; every broken case failed its item,,,,,,,,,release_1.2.rst

@@ -27,60 +27,61 @@ recovery).
 
 The design goes through the whole flow, from the RTL to a streamed GDS with
 detailed routing run to its end and an ECO stage, and through the whole
-sign-off, and is **signed off**. Release 1.1 (commit deb76c0,
-`doc/release_1.1.rst`) is route4's layout after its second ECO stage,
-route4_eco2. Release 1.2, the leakage recovery, is not released yet: its
-layout is signed off, and a clean rebuild from an empty `build/` wrote the
-same layout, but the release run's own sign-off has not run to its end.
+sign-off, and is **signed off**. The current release is release 1.2, the
+leakage recovery (`doc/release_1.2.rst`); release 1.1 (commit deb76c0,
+`doc/release_1.1.rst`) was route4's layout after its second ECO stage.
 
-The ECO stage now recovers leakage (`flow/eco_recover.tcl`, `doc/plan.rst`,
-Leakage). On release 1.1's unchanged flow layout, its third run, route4_eco3,
-moved 59,699 LVT cells to the RVT master of the same footprint, kept every
-setup path above 10 ps and needed no hold cell, so no wire changed
-(`runs/route4_eco3.rst`). `make signoff SIGNOFF_FLAGS=--record` on that
-layout ends SIGNOFF PASS with 28 checks passed and an empty
+Release 1.2 keeps route4's routed layout and wires, and its ECO stage
+recovers leakage (`flow/eco_recover.tcl`, `doc/plan.rst`, Leakage): it
+moves 59,699 LVT cells to the RVT master of the same footprint, keeps every
+setup path above 10 ps and needs no hold cell, so no wire changes. This
+layout was first made and signed off as run route4_eco3
+(`runs/route4_eco3.rst`). The release run, `make signoff
+SIGNOFF_FLAGS=--release` in clean clones whose every stage was rebuilt from
+an empty `build/`, ends SIGNOFF PASS with 29 checks passed and an empty
 `signoff/pending`, and the project's clock, layout and leakage reports,
-scan shift and four-state run pass. Standard-cell leakage at SS fell from
-1,139.9 to 472.1 uW, 41% of release 1.1's, against a target of half. The ECO
-stage run twice from the same routed database gave the same layout.
+scan shift and four-state run pass (`runs/release_1.2.rst`). Standard-cell
+leakage at SS fell from 1,139.9 to 472.1 uW, 41% of release 1.1's, against
+a target of half, and power on the workload from 48.77 to 48.06 mW.
 
 Figures below come from route4's flow (commit 3c39a56, RTL of commit
-dccaf1c, frozen) and its third ECO stage (scripts of commit 3f860db; the
-ECO scripts of commit ae27102 wrote the same layout again, and the ECO
-routing fix of commit fe45ee9 does not run on this layout), from
-the runs named in the last column. `signoff run` is the full sign-off of
-that layout, recorded in `runs/signoff.csv`; the figures of release 1.1 are
-in `runs/route4_eco2.rst` and `doc/release_1.1.rst`. `runs/runs.csv` has
-every run and `runs/*.rst` their records.
+dccaf1c, frozen) and the ECO stage of commit 3005e8d, from the release run
+(`runs/release_1.2.rst`, third part) and the other runs named in the last
+column. The release run's `signoff run --release` found its 19 recorded
+figures equal to route4_eco3's recorded sign-off (`runs/signoff.csv`, ECO
+scripts of commit 3f860db), and its layout equal to route4_eco3's. The
+figures of release 1.1 are in `runs/route4_eco2.rst` and
+`doc/release_1.1.rst`. `runs/runs.csv` has every run and `runs/*.rst` their
+records.
 
 | target | limit | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS 0 at sign-off | WNS +10.1 ps, no endpoint misses (`u_store/read_b_entry` into the L1 request data; release 1.1: +10.7 ps) | route4 ECO 3, `signoff run` | met |
-| fabric clock `hclk` | 2,500 ps | inside the figure above | route4 ECO 3, `signoff run` | met |
-| hold, every mode at TT and FF | 0 ps | +2.4 ps at FF in func and shift (a scan hop from `u_line_buffer/read_line` into `g_hold`), +20.2 ps at TT | route4 ECO 3, `signoff run` | met |
-| insertion delay of `clk` at SS (routed, SPEF) | 350 ps | 295.5 ps at `u_line_buffer/read_line` registers | route4 ECO 3, `make clock-report` | met |
-| skew of `clk` at SS (routed, SPEF) | 80 ps | 67.6 ps, 227.9 ps (bank 1 high SRAM) to 295.5 ps | route4 ECO 3, `make clock-report` | met |
-| insertion delay and skew of `hclk` at SS | 350 ps and 80 ps | 89.1 to 100.5 ps, skew 11.4 ps | route4 ECO 3, `make clock-report` | met |
-| clock pin slew at TT | 60 ps | 48.8 ps worst | route4 ECO 3, `signoff run` | met |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | route4 ECO 3, `signoff run` | met |
-| routing on M1 to M7, supply on M8 and M9, no open or short | locked limits | layers kept, no short or open, no router marker | route4 ECO 3, `signoff run` | met |
-| LVS tracing of the GDS | no short or open | no short, no open net, RVT masters included | route4 ECO 3, `signoff run` | met |
-| DRC | the kit's deck, no class beyond a stock block's | 0 markers outside the rules that stock blocks break | route4 ECO 3, `signoff run` | met |
-| static IR drop per rail at 2 mW per SRAM | 3% | VDD 2.10% (14.7 mV), VSS 1.05%, fed at the M9 pins | route4 ECO 3, `signoff run` | met |
-| power on the workload, TT | at most release 1.1's 48.77 mW | 48.06 mW, 31.8 mW of it the SRAMs, 0.82 mW leakage (release 1.1: 0.88) | route4 ECO 3, `signoff run` | met |
-| standard-cell leakage, every net at its Liberty mean | at most half of release 1.1's at SS (1,139.9 uW) | SS 0.63 V 100 C: 472.1 uW (release 1.1: 1,139.9); TT: 59.7 uW (release 1.1: 131.7); macros 773.4 uW at both | route4 ECO 3 and release 1.1, `make leakage-report` | met |
-| SLVT share of cells | at most 35% | 835 of 68,045 cells (1.23%); 59,699 RVT, 7,511 LVT | route4 ECO 3, `make layout-report` | met |
-| staging fence | fence and every staging cell inside the limits' box (142.0, 30.0) to (182.0, 131.0) um | fence 29.16 x 92.07 um inside the box; 9,903 of 9,903 staging cells inside the fence | route4 ECO 3, `make layout-report` | met |
-| die area | at most 34,000 um2 | 33,848 um2 | route4 ECO 3, `signoff run` | met |
-| utilization with macros | 52% at the start, at most 70% routed | 53% placed, 54.2% routed | route4 and its ECO 3, `make layout-report` | met |
-| scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,315 flops, shift through every chain intact on the final netlist with its RVT flops | route4 ECO 3, `make scan-shift` | met |
-| control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | route4 ECO 3, `make four-state` | met |
+| core clock `clk`, func, SS with 5% OCV and 30 ps uncertainty | 1,000 ps, WNS 0 at sign-off | WNS +10.1 ps, no endpoint misses (`u_store/read_b_entry` into the L1 request data; release 1.1: +10.7 ps) | release 1.2 run, `signoff run` | met |
+| fabric clock `hclk` | 2,500 ps | inside the figure above | release 1.2 run, `signoff run` | met |
+| hold, every mode at TT and FF | 0 ps | +2.4 ps at FF in func and shift (a scan hop from `u_line_buffer/read_line` into `g_hold`), +20.2 ps at TT | release 1.2 run, `signoff run` | met |
+| insertion delay of `clk` at SS (routed, SPEF) | 350 ps | 295.5 ps at `u_line_buffer/read_line` registers | release 1.2 run, `make clock-report` | met |
+| skew of `clk` at SS (routed, SPEF) | 80 ps | 67.6 ps, 227.9 ps (bank 1 high SRAM) to 295.5 ps | release 1.2 run, `make clock-report` | met |
+| insertion delay and skew of `hclk` at SS | 350 ps and 80 ps | 89.1 to 100.5 ps, skew 11.4 ps | release 1.2 run, `make clock-report` | met |
+| clock pin slew at TT | 60 ps | 48.8 ps worst | release 1.2 run, `signoff run` | met |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | release 1.2 run, `signoff run` | met |
+| routing on M1 to M7, supply on M8 and M9, no open or short | locked limits | layers kept, no short or open, no router marker | release 1.2 run, `signoff run` | met |
+| LVS tracing of the GDS | no short or open | no short, no open net, RVT masters included | release 1.2 run, `signoff run` | met |
+| DRC | the kit's deck, no class beyond a stock block's | 0 markers outside the rules that stock blocks break | release 1.2 run, `signoff run` | met |
+| static IR drop per rail at 2 mW per SRAM | 3% | VDD 2.10% (14.7 mV), VSS 1.05%, fed at the M9 pins | release 1.2 run, `signoff run` | met |
+| power on the workload, TT | at most release 1.1's 48.77 mW | 48.06 mW, 31.8 mW of it the SRAMs, 0.82 mW leakage (release 1.1: 0.88) | release 1.2 run, `signoff run` | met |
+| standard-cell leakage, each cell at its Liberty mean over its states | at most half of release 1.1's at SS (1,139.9 uW) | release 1.2 against release 1.1: SS 0.63 V 100 C 472.1 against 1,139.9 uW (41%); TT 59.7 against 131.7 uW; SRAMs and register file 773.4 uW at both | release 1.2 run and release 1.1 (`runs/leakage_baseline.rst`), `make leakage-report` | met |
+| SLVT share of cells | at most 35% | 835 of 68,045 cells (1.23%); 59,699 RVT, 7,511 LVT | release 1.2 run, `make layout-report` | met |
+| staging fence | fence and every staging cell inside the limits' box (142.0, 30.0) to (182.0, 131.0) um | fence 29.16 x 92.07 um inside the box; 9,903 of 9,903 staging cells inside the fence | release 1.2 run, `make layout-report` | met |
+| die area | at most 34,000 um2 | 33,848 um2 | release 1.2 run, `signoff run` | met |
+| utilization with macros | 52% at the start, at most 70% routed | 53% placed, 54.2% routed | route4 and the release 1.2 run, `make layout-report` | met |
+| scan chains | 16 chains, each on one clock, shifting intact | 16 chains, 10,315 flops, shift through every chain intact on the final netlist with its RVT flops | release 1.2 run, `make scan-shift` | met |
+| control outputs after reset, four-state | none unknown | none unknown from clk edge 4 and hclk edge 2 | release 1.2 run, `make four-state` | met |
 | issue rate on unit-stride word loads held in the window | at least 0.98 of `LANES` per cycle | 8.0 of 8 lanes per cycle (1.0) | bench `test=workload` | met |
 | hit latency of a buffered unit-stride load | at most 12 cycles | 10 cycles | bench `test=latency` | met |
-| cells | planned 50,000, ceiling 100,000 | 64,300 at synthesis, 68,045 routed (taps, fill and decap left out) | route4 ECO 3 | met under the ceiling |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 15 of 15 items; 100% of lines and branches; 30 of 30 and 19 of 20 | CI function step, route4 ECO 3 `signoff run` | met |
-| RTL against the final netlist | every register proved or simulated equal | 7 of 7 items of the `rtl` check | route4 ECO 3, `signoff run` | met |
-| gate simulation, equivalence, crossings, structure | sign-off checks | every bench run passes on the synthesized and final netlists; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | route4 ECO 3, `signoff run` | met |
+| cells | planned 50,000, ceiling 100,000 | 64,300 at synthesis, 68,045 routed (taps, fill and decap left out) | release 1.2 run | met under the ceiling |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 15 of 15 items; 100% of lines and branches; 30 of 30 and 19 of 20 | CI function step, release 1.2 run `signoff run` | met |
+| RTL against the final netlist | every register proved or simulated equal | 7 of 7 items of the `rtl` check | release 1.2 run, `signoff run` | met |
+| gate simulation, equivalence, crossings, structure | sign-off checks | every bench run passes on the synthesized and final netlists; equivalence proved with `scan_en` at 0; every crossing has its scheme; the 31 unread bus inputs are listed | release 1.2 run, `signoff run` | met |
 
 The design has one level, so timing across levels does not apply.
 
@@ -95,15 +96,12 @@ the ECO cleared it, so the select registers were not duplicated.
 
 ### Open items that the table does not show
 
-* Release 1.2 is not released. Its run, `make signoff SIGNOFF_FLAGS=--release`
-  in a clean clone with an empty `build/`, has not run to its end. In a
-  clean clone every flow stage rebuilt equal to release 1.1's, and the ECO
-  stage at commit 7049e45 wrote route4_eco3's layout again, byte for byte
-  but for dates. Its sign-off with `--release` was stopped, so the release
-  run goes on from the rebuilt flow stages with the ECO stage (whose key
-  has moved since), the sign-off, the views and the release document
-  (`runs/release_1.2.rst`). `doc/integration.rst`
-  and the views already describe route4_eco3.
+* The release run was made in parts, in clean clones whose `build/`
+  started empty: the flow's stages at commit 3f860db, then the ECO stage,
+  `signoff run --release`, the project's scripts and the views at commit
+  3005e8d, on the stages that the first part had finished. No single run
+  went from an empty `build/` to the end; the flow's stage keys are the
+  same at both commits (`runs/release_1.2.rst`).
 * Half of the leakage left is the `clk` tree's: its SLVT buffers and clock
   gates hold 226 of the 472 uW at SS. The recovery leaves the tree as it is
   (`doc/plan.rst`, Leakage), since an LVT or RVT tree is a change to the
@@ -135,12 +133,9 @@ the ECO cleared it, so the select registers were not duplicated.
   now joins them before routing and routes once. The fix ran on a rebuilt
   copy of release 1.1's pre-route database up to half of the router's first
   round only, and route4_eco3 did not route.
-* The ECO stage's key moved after route4_eco3 was signed off, with the
-  routing fix (commit fe45ee9) and shared report procs (commits 68a9b13 and
-  ae27102), so `make signoff` on this commit reruns the ECO stage (about 30
-  minutes, with no routing on this layout) and the sign-off. The ECO stage
-  of commit ae27102 wrote route4_eco3's layout again, byte for byte
-  (`runs/route4_eco3.rst`), but the sign-off was not rerun on it.
+* The Liberty views carry the block's leakage at their corner, standard
+  cells and macros together, from the leakage report's Liberty means, and
+  the SRAMs' part comes from their typical-only views at both corners.
 * The trunk rule is made at twice the width by the tree step
   (`flow/cts_tree.tcl`, whose comment still says that the router builds the
   wide wire) and narrowed before detailed routing by `flow/route_trunk.tcl`.
@@ -218,7 +213,7 @@ Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 | `make report-bad`, `make gate-bad` | the project's scripts failing on broken inputs |
 | `make leakage-report` | standard-cell leakage at SS and TT by threshold flavour, cell class and unit, with the setup slack of the cells by unit at SS; fails over `LEAKAGE_MAX_UW` at SS (half of release 1.1's) |
 | `make layout-picture`, `make placement-picture`, `make clock-tree-picture`, `make flavour-picture` | PNGs of the streamed layout, of the placed cells by unit (full size and small), of the `clk` tree's cells by level, and of the cells by threshold flavour |
-| `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode; about 6 minutes on 2 threads in route2), their check against the routed design (about 13 minutes), and the check failing on broken views; `doc/integration.rst` explains them |
+| `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF with the block's area and leakage, netlist, SPEF, SDC by mode), their check against the routed design, and the two together in 18 minutes on 2 threads in the release 1.2 run, and the check failing on broken views; `doc/integration.rst` explains them |
 | `make eco` | the ECO stage on the routed design's extracted parasitics (`flow/eco_extract.tcl`, `flow/eco_swap.tcl`): clock tree cells on the earliest `clk` branches swapped to a slower threshold flavour of the same footprint down to `ECO_SKEW_TARGET` (`flow/eco_clock.tcl`), then LVT cells with room swapped to RVT for leakage (`flow/eco_recover.tcl`), then cells on the worst setup and hold paths swapped for masters of the same function and footprint within the SLVT limit, so that no wire changes; with `ECO_BUFFERS=1` and violations left, buffer repair with every other cell locked and routing of the touched nets follow (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make views-summary VIEWS_RUN_NAME=...`, `make views-summary-bad` | the integration guide's outline, pin, strap, clock and Liberty tables printed from the views, and the summary failing on broken views |
 | `make model` | both Murphi models (outside CI, about 3 minutes); `make model-faults` shows each seeded fault caught |
