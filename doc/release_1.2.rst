@@ -13,7 +13,9 @@ footprint. This layout was first made and signed off as run route4_eco3
 ``make signoff SIGNOFF_FLAGS=--release`` in clean clones whose every stage
 was rebuilt, in parts, from an empty ``build/``, ends SIGNOFF PASS with an empty
 pending list, and the project's clock report, layout report, leakage
-report, scan shift and four-state run pass (``runs/release_1.2.rst``).
+report, scan shift and four-state run pass (``runs/release_1.2.rst``). The
+same command in a clean clone of the release commit, 98b7fe3, judged the
+same layout with every stage up to date and passed alike.
 
 Views
 -----

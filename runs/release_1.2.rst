@@ -159,6 +159,24 @@ part), and the ECO stage, the sign-off, the project's scripts and the views
 at commit 3005e8d (this part). Between those commits the flow's stage keys
 did not move; the ECO stage's did, and it reran here.
 
+Fourth part: the release commit
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran again in a fresh clean clone of
+the release commit 98b7fe3 at ``/tmp/rel12d``, with no local change and
+``build/`` linked to the same folder. Every stage, ``yosys`` to ``eco``, was
+up to date by its key, so it judged the layout of the third part. It took
+48 minutes with ``signoff run -j 8``, beside a CI run::
+
+    PASS  clocks       16 of 16 items passed, 2221 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sabah_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  clk_insertion          295.5 ps at u_line_buffer/read_line[462]$_DFF_P_/CLK (at most 350.0 ps)
+    PASS  clk_skew               67.6 ps over all 10119 sinks (at most 80.0 ps)
+    PASS  leakage_cells          472.07 uW of standard-cell leakage at SS (at most 569.95 uW)
+    scan_shift: PASS, 16 chains with 10315 flops shift intact, 366 s
+    signoff: 6 passed, 0 failed
+
 CI
 --
 
@@ -166,3 +184,12 @@ CI
 6 of 6 steps in 25 minutes, beside ``make views views-check`` and this
 rebuild, and in a clean clone of commit ae27102, whose layout check reads
 through ``scripts/report_lib.tcl``, 6 of 6 in 23 minutes.
+
+``.ci/run`` in a clean clone of the release commit 98b7fe3 with an empty
+``HOME`` passed 6 of 6 steps in 26 minutes, beside the fourth part's
+sign-off::
+
+    flow: 4 passed, 0 failed
+    test: 6 passed, 0 failed
+
+    real    26m16.203s

@@ -93,3 +93,5 @@ ci_ae27102,2026-12-22 04:04,8,.ci/run in a clean clone with an empty HOME (check
 rel12_release_signoff,2026-12-22 05:42,8,release run in a clean clone of 3005e8d: flow stages up to date; ECO stage reran in 21 min and wrote route4_eco3's layout (DEF; netlist; SDC equal; SPEF and GDS but dates); signoff run --release SIGNOFF PASS 29 checks with record 19 of 19; scripts 6 of 6,10.06,0,2.44,,0,32277,54.2,68045,release_1.2.rst
 rel12_views,2026-12-22 05:59,8,make views views-check on the release run at 3005e8d: 33 of 33 in 18 min; port timing within 2.25 ps at SS and 1.82 ps at FF; the Liberty views had no leakage and the cells' area,,,,,,,,,release_1.2.rst
 rel12_views_leakage,2026-12-22 06:12,8,make views views-check views-bad in a clean clone of f395bc8 on the release layout: 38 of 38 with the Liberty views' leakage (1245.47 uW at SS; 810.68 uW at FF) and area; every broken case failed its item,,,,,,,,,release_1.2.rst
+rel12_release_commit_signoff,2026-12-22 07:06,8,make signoff --release in a clean clone of the release commit 98b7fe3: every stage up to date; SIGNOFF PASS 29 checks with record 19 of 19; scripts 6 of 6 in 48 min,10.06,0,2.44,,0,32277,54.2,68045,release_1.2.rst
+ci_98b7fe3,2026-12-22 06:40,8,.ci/run in a clean clone of the release commit with an empty HOME beside its sign-off: 6 of 6 steps in 26 minutes,,,,,,,,,release_1.2.rst

@@ -28,7 +28,7 @@ recovery).
 The design goes through the whole flow, from the RTL to a streamed GDS with
 detailed routing run to its end and an ECO stage, and through the whole
 sign-off, and is **signed off**. The current release is release 1.2, the
-leakage recovery (`doc/release_1.2.rst`); release 1.1 (commit deb76c0,
+leakage recovery (commit 98b7fe3, `doc/release_1.2.rst`); release 1.1 (commit deb76c0,
 `doc/release_1.1.rst`) was route4's layout after its second ECO stage.
 
 Release 1.2 keeps route4's routed layout and wires, and its ECO stage
@@ -47,7 +47,9 @@ a target of half, and power on the workload from 48.77 to 48.06 mW.
 Figures below come from route4's flow (commit 3c39a56, RTL of commit
 dccaf1c, frozen) and the ECO stage of commit 3005e8d, from the release run
 (`runs/release_1.2.rst`, third part) and the other runs named in the last
-column. The release run's `signoff run --release` found its 19 recorded
+column; `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the
+release commit 98b7fe3 gave the same figures (fourth part). The release
+run's `signoff run --release` found its 19 recorded
 figures equal to route4_eco3's recorded sign-off (`runs/signoff.csv`, ECO
 scripts of commit 3f860db), and its layout equal to route4_eco3's. The
 figures of release 1.1 are in `runs/route4_eco2.rst` and
@@ -159,14 +161,16 @@ the ECO cleared it, so the select registers were not duplicated.
   that the flow drops are traced there: the floorplan step removes unread
   bits of the lane map's and the request queue's prefetch entries (route4:
   10,718 flops synthesized, 10,331 placed).
-* CI misses its 20-minute aim in five of six recent runs, and its time
+* CI misses its 20-minute aim in six of seven recent runs, and its time
   varies with the machine. `.ci/run` in clean clones with an empty `HOME`
   passed 6 of 6 steps each time: 28.1 minutes at commit b50b6de on an
   otherwise idle machine, 18.3 minutes at commit 92c3cfe with
   `make views-check` (2 threads) beside it, 25.9 minutes at commit 81dda0b
-  and 21.3 minutes at commit 85e2803, both on an otherwise idle machine, and
-25 minutes at commit fe45ee9 beside the views and a flow rebuild, and 23
-minutes at commit ae27102 beside an ECO run. The three runs made the same global
+  and 21.3 minutes at commit 85e2803, both on an otherwise idle machine,
+  25 minutes at commit fe45ee9 beside the views and a flow rebuild, 23
+  minutes at commit ae27102 beside an ECO run, and 26 minutes at the release
+  commit 98b7fe3 beside its sign-off. The runs at b50b6de, 92c3cfe and
+  81dda0b made the same global
   placement (the same overflow and wire length trace), whose step took 813,
   530 and 833 s, and synthesis on one thread took 201, 148 and 172 s. The flow
   group sets the time: synthesis, the floorplan and timing-driven global
