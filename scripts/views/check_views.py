@@ -11,6 +11,8 @@ import sys
 import time
 from collections import Counter
 
+from liberty_supply import read_leakage_report
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 # Ports timed through the view and on the routed netlist
@@ -158,14 +160,13 @@ def read_liberty(path):
                 facts["tree"][(clock, kind)] = float(found.group(1))
     match = re.search(r"^\s*leakage_power_unit\s*:\s*1([pnu])W\s*;", text, re.M)
     facts["leakage_scale"] = {"p": 1e-6, "n": 1e-3, "u": 1.0}[match.group(1)] if match else None
-    cell_text = text[text.find('cell ("sabah_lsu")'):]
-    match = re.search(r"^\s*area\s*:\s*([0-9.eE]+)\s*;", cell_text, re.M)
+    cell = text[text.find('cell ("sabah_lsu")'):]
+    match = re.search(r"^\s*area\s*:\s*([0-9.eE]+)\s*;", cell, re.M)
     facts["area"] = float(match.group(1)) if match else None
-    found = re.findall(r"^\s*cell_leakage_power\s*:\s*([0-9.eE]+)\s*;", cell_text, re.M)
+    found = re.findall(r"^\s*cell_leakage_power\s*:\s*([0-9.eE]+)\s*;", cell, re.M)
     facts["leakage"] = float(found[0]) if len(found) == 1 else None
     facts["supply"] = dict(re.findall(r'pg_pin\("(\w+)"\) \{\s*voltage_name : \w+;\s*pg_type : (\w+);', text))
     facts["ports"] = set()
-    cell = text[text.find('cell ("sabah_lsu")'):]
     for match in re.finditer(r'^\s*pin\("([^"]+)"\)', cell, re.M):
         facts["ports"].add(match.group(1))
     return facts
@@ -373,18 +374,6 @@ def check_lef(report, lef_path, pins_path, liberty_ports):
     return lef
 
 
-# Standard-cell and macro leakage of a leakage report, in uW
-def read_leakage_report(path):
-    if not os.path.isfile(path):
-        return None
-    text = open(path).read()
-    cells = re.findall(r"^PASS  leakage_cells +([0-9.]+) uW of standard-cell leakage at (\w+)", text, re.M)
-    macros = re.findall(r"^ +macros \(SRAMs and register file\): ([0-9.]+) uW at (\w+)", text, re.M)
-    if re.search(r"^FAIL ", text, re.M) or len(cells) != 1 or len(macros) != 1 or cells[0][1] != macros[0][1]:
-        return None
-    return {"corner": cells[0][1], "cells": float(cells[0][0]), "macros": float(macros[0][0])}
-
-
 def read_clock_report(path):
     facts = {}
     with open(path) as channel:
@@ -454,6 +443,10 @@ def main():
     database_ok = run_session(report, "database_pins", "openroad", "check_pins.tcl",
                               {"VIEWS_ODB": options.odb, "VIEWS_OUT": pins_file}, os.path.join(options.out, "database_pins.log"), options.threads)
 
+    # The abstract's outline, for the Liberty views' area
+    size = read_lef(files["lef"])["size"]
+    outline = size[0] * size[1] if size else None
+
     liberty_ports = set()
     for corner, facts in CORNERS.items():
         liberty = read_liberty(files[f"lib_{corner}"])
@@ -468,22 +461,20 @@ def main():
                     f"supply pins {liberty['supply']}")
 
         # The macro's outline and leakage
-        size = read_lef(files["lef"])["size"]
-        outline = size[0] * size[1] if size else None
         report.item(outline is not None and liberty["area"] is not None and abs(liberty["area"] - outline) < 0.01,
                     f"liberty_area_{corner}", f"area {liberty['area']} um2, the abstract's outline {outline if outline is None else round(outline, 3)} um2")
-        reference = read_leakage_report(os.path.join(options.leakage_reports, f"leakage_{corner}.rpt"))
+        reference, problem = read_leakage_report(os.path.join(options.leakage_reports, f"leakage_{corner}.rpt"))
         view = None if liberty["leakage"] is None or liberty["leakage_scale"] is None else liberty["leakage"] * liberty["leakage_scale"]
         ok = reference is not None and reference["corner"] == corner and view is not None and \
             abs(view - reference["cells"] - reference["macros"]) <= 0.01
         report.item(ok, f"liberty_leakage_{corner}",
                     f"view {view if view is None else round(view, 2)} uW; leakage report at {corner} "
-                    f"{'unreadable or failed' if reference is None else '%.2f uW of standard cells and %.2f uW of macros' % (reference['cells'], reference['macros'])}")
+                    f"{problem if reference is None else '%.2f uW of standard cells and %.2f uW of macros' % (reference['cells'], reference['macros'])}")
         if corner == "SS":
-            signoff = read_leakage_report(options.signoff_leakage)
+            signoff, signoff_problem = read_leakage_report(options.signoff_leakage)
             report.item(reference is not None and signoff is not None and signoff["corner"] == "SS" and reference["cells"] == signoff["cells"],
-                        "leakage_report_SS", f"views' report {reference if reference is None else reference['cells']} uW of standard cells, "
-                        f"{options.signoff_leakage} {signoff if signoff is None else signoff['cells']} uW")
+                        "leakage_report_SS", f"views' report {problem if reference is None else reference['cells']} uW of standard cells, "
+                        f"{options.signoff_leakage} {signoff_problem if signoff is None else signoff['cells']} uW")
 
         # Time the ports on the routed netlist and through the view
         routed = os.path.join(options.out, f"routed_{corner}.tsv")

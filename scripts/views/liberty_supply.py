@@ -8,6 +8,7 @@
 # report of the same layout (scripts/leakage_report.tcl).
 
 import argparse
+import os
 import re
 import sys
 
@@ -20,19 +21,23 @@ def fail(text):
     sys.exit(1)
 
 
-# The standard-cell and macro leakage of one corner, in uW
-def read_leakage(path, corner):
+# The standard-cell and macro leakage of a leakage report, in uW
+# Returns the figures and an empty text, or None and what is wrong. The view
+# check reads the report through this too.
+def read_leakage_report(path):
+    if not os.path.isfile(path):
+        return None, f"{path} does not exist"
     text = open(path).read()
     failed = re.findall(r"^FAIL .*$", text, re.M)
     if failed:
-        fail(f"{path} holds a failed item: {failed[0]}")
-    cells = re.findall(rf"^PASS  leakage_cells +([0-9.]+) uW of standard-cell leakage at (\w+)", text, re.M)
+        return None, f"{path} holds a failed item: {failed[0]}"
+    cells = re.findall(r"^PASS  leakage_cells +([0-9.]+) uW of standard-cell leakage at (\w+)", text, re.M)
     macros = re.findall(r"^ +macros \(SRAMs and register file\): ([0-9.]+) uW at (\w+)", text, re.M)
     if len(cells) != 1 or len(macros) != 1:
-        fail(f"{path} gives {len(cells)} standard-cell and {len(macros)} macro leakage lines, expected one each")
-    if cells[0][1] != corner or macros[0][1] != corner:
-        fail(f"{path} is of corner {cells[0][1]}, the view of {corner}")
-    return float(cells[0][0]), float(macros[0][0])
+        return None, f"{path} gives {len(cells)} standard-cell and {len(macros)} macro leakage lines, expected one each"
+    if cells[0][1] != macros[0][1]:
+        return None, f"{path} gives standard cells at {cells[0][1]} and macros at {macros[0][1]}"
+    return {"corner": cells[0][1], "cells": float(cells[0][0]), "macros": float(macros[0][0])}, ""
 
 
 # The abstract's outline, in um2
@@ -83,7 +88,12 @@ def main():
     if not match or text.rfind("\n", start, match.start()) != start + len(CELL):
         fail(f"{options.raw} gives no area on the line after {CELL}")
     outline = read_outline(options.lef)
-    cells, macros = read_leakage(options.leakage_report, options.corner)
+    leakage, problem = read_leakage_report(options.leakage_report)
+    if leakage is None:
+        fail(problem)
+    if leakage["corner"] != options.corner:
+        fail(f"{options.leakage_report} is of corner {leakage['corner']}, the view of {options.corner}")
+    cells, macros = leakage["cells"], leakage["macros"]
     total = (cells + macros) * 1e6
     text = (text[:match.start()] + f"{match.group(1)}area : {outline:.3f};\n" +
             f"{match.group(1)}cell_leakage_power : {total:.1f};\n" + text[match.end():])
