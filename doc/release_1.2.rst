@@ -15,7 +15,10 @@ was rebuilt, in parts, from an empty ``build/``, ends SIGNOFF PASS with an empty
 pending list, and the project's clock report, layout report, leakage
 report, scan shift and four-state run pass (``runs/release_1.2.rst``). The
 same command in a clean clone of the release commit, 98b7fe3, judged the
-same layout with every stage up to date and passed alike.
+same layout with every stage up to date and passed alike, and the same
+command in a clean clone of commit 65ea45f rebuilt every stage from an empty
+``build/`` in one run of 94 minutes on another machine, with the same
+figures and layout pictures (``runs/release_1.2.rst``, fifth part).
 
 Views
 -----

@@ -153,8 +153,9 @@ a clean clone of f395bc8 at ``/tmp/rel12c`` on the same ``build/``,
 ``make views-summary`` on these views printed the same tables as on
 route4_eco3's.
 
-So every stage of release 1.2 was rebuilt from committed files in a clean
-clone with an empty ``build/``: the flow's stages at commit 3f860db (first
+So every stage of release 1.2 was rebuilt from committed files, in parts,
+in clean clones on a ``build/`` that started empty: the flow's stages at
+commit 3f860db (first
 part), and the ECO stage, the sign-off, the project's scripts and the views
 at commit 3005e8d (this part). Between those commits the flow's stage keys
 did not move; the ECO stage's did, and it reran here.
@@ -193,3 +194,62 @@ sign-off::
     test: 6 passed, 0 failed
 
     real    26m16.203s
+
+Views after the release: commit 65ea45f
+---------------------------------------
+
+Commit 65ea45f gives the views one reader of the leakage report
+(``check_views.py`` imports it from ``liberty_supply.py``) and reads the
+Liberty cell group and the LEF outline once. In a clean clone of 65ea45f at
+``/tmp/rel12e``, with ``build/`` linked to the release run's folder, ``make
+views views-check views-bad`` passed 38 of 38 items in 23.5 minutes, with the
+same figures as at f395bc8: port timing within 2.25 ps at SS and 1.82 ps at
+FF, the views' leakage 1,245.47 uW at SS and 810.68 uW at FF, and every one
+of the six broken cases failed its item. The Liberty views it wrote were
+equal byte for byte to those of f395bc8. ``.ci/run`` in a clean clone of
+65ea45f at ``/tmp/ci14`` with an empty ``HOME`` passed 6 of 6 steps (flow 4
+of 4, test 6 of 6) in 24.2 minutes. The logs of these two runs were on the
+machine that made them and are not kept; the figures above are the ones its
+output printed.
+
+Fifth part: one run from an empty ``build/`` on another machine
+-----------------------------------------------------------------
+
+The machine that made the parts above was replaced by another of the same
+kind (15 cores, 48 GiB), and every folder under ``/var/cache`` was gone. In
+a clean clone of commit 65ea45f at ``/tmp/rel12n``, with ``build/`` linked to
+an empty folder, ``make signoff SIGNOFF_FLAGS=--release`` ran from
+``yosys`` to the end in one go, from 10:02 to 11:37 (94 minutes; flow on 8
+threads, routing on 14). The flow's stages took 64 minutes (synthesis 1.5,
+global placement 5.4, tree 4.5, global routing 14.0, detailed routing 26.9,
+final report 3.9). The ECO stage's swaps gave the same before and after as
+route4_eco3 (setup -3.31 to +10.06 ps, hold -15.25 to +2.44 ps, clk skew
+90.5 to 67.6 ps) and added no hold cell, so it routed nothing. The sign-off
+passed 28 checks with ``lock`` not applicable, since the clone had no
+locked files beside it; every figure of ``report.json`` equalled the
+release's (setup +10.062 ps SS, hold +2.439 ps FF, power 48.062 mW,
+leakage 0.820 mW, IR drop 2.10%, clock pin slew 48.756 ps, DRC 0, 68,045
+cells). With the locked files beside the clone, the same command judged
+the same stages again (14:13 to 14:42, every stage up to date)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sabah_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  clk_insertion          295.5 ps at u_line_buffer/read_line[462]$_DFF_P_/CLK (at most 350.0 ps)
+    PASS  clk_skew               67.6 ps over all 10119 sinks (at most 80.0 ps)
+    PASS  hclk_insertion         100.5 ps at u_config/ahb_hreadyout$_SDFF_PP1_/CLK (at most 350.0 ps)
+    PASS  hclk_skew              11.4 ps over all 218 sinks (at most 80.0 ps)
+    PASS  leakage_cells          472.07 uW of standard-cell leakage at SS (at most 569.95 uW)
+    PASS  leakage_cells          59.65 uW of standard-cell leakage at TT (no bar given, LEAKAGE_MAX_UW)
+    scan_shift: PASS, 16 chains with 10315 flops shift intact, 229 s
+    FOUR-STATE PASS: no control output unknown from clk edge 4 and hclk edge 2 to clk edge 167
+    signoff: 6 passed, 0 failed
+
+``make flavour-picture layout-picture`` on this build wrote pictures equal
+byte for byte to ``runs/route4_eco3_flavour.png`` and
+``runs/route4_eco3.png``. So one command rebuilt release 1.2 from committed
+files on an empty ``build/``, with the same layout and figures.
+
+``.ci/run`` in a clean clone of 65ea45f at ``/tmp/ci15`` with an empty
+``HOME`` passed 6 of 6 steps (flow 4 of 4, test 6 of 6) in 11.0 minutes,
+beside the start of that run.

@@ -95,3 +95,8 @@ rel12_views,2026-12-22 05:59,8,make views views-check on the release run at 3005
 rel12_views_leakage,2026-12-22 06:12,8,make views views-check views-bad in a clean clone of f395bc8 on the release layout: 38 of 38 with the Liberty views' leakage (1245.47 uW at SS; 810.68 uW at FF) and area; every broken case failed its item,,,,,,,,,release_1.2.rst
 rel12_release_commit_signoff,2026-12-22 07:06,8,make signoff --release in a clean clone of the release commit 98b7fe3: every stage up to date; SIGNOFF PASS 29 checks with record 19 of 19; scripts 6 of 6 in 48 min,10.06,0,2.44,,0,32277,54.2,68045,release_1.2.rst
 ci_98b7fe3,2026-12-22 06:40,8,.ci/run in a clean clone of the release commit with an empty HOME beside its sign-off: 6 of 6 steps in 26 minutes,,,,,,,,,release_1.2.rst
+views_65ea45f,2026-12-22 07:30,2,make views views-check views-bad in a clean clone of 65ea45f on the release layout: 38 of 38 in 23.5 min with the figures of f395bc8; every broken case failed its item,,,,,,,,,release_1.2.rst
+ci_65ea45f,2026-12-22 07:35,8,.ci/run in a clean clone of 65ea45f with an empty HOME: 6 of 6 steps in 24.2 minutes,,,,,,,,,release_1.2.rst
+rel12_empty_build,2026-12-22 11:37,8,make signoff --release in a clean clone of 65ea45f on an empty build/ on another machine: every stage rebuilt in one run of 94 min; same figures and pictures as route4_eco3; lock not applicable (no locked files beside the clone),10.06,0,2.44,,0,32277,54.2,68045,release_1.2.rst
+rel12_empty_build_lock,2026-12-22 14:42,8,the same clone with the locked files beside it: every stage up to date; SIGNOFF PASS 29 checks with record 19 of 19; scripts 6 of 6 in 29 min,10.06,0,2.44,,0,32277,54.2,68045,release_1.2.rst
+ci_65ea45f_b,2026-12-22 10:15,8,.ci/run in a clean clone of 65ea45f with an empty HOME on the other machine: 6 of 6 steps in 11.0 minutes,,,,,,,,,release_1.2.rst

@@ -48,7 +48,10 @@ Figures below come from route4's flow (commit 3c39a56, RTL of commit
 dccaf1c, frozen) and the ECO stage of commit 3005e8d, from the release run
 (`runs/release_1.2.rst`, third part) and the other runs named in the last
 column; `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the
-release commit 98b7fe3 gave the same figures (fourth part). The release
+release commit 98b7fe3 gave the same figures (fourth part), and so did the
+same command in one run from an empty `build/` on another machine, at
+commit 65ea45f (fifth part: 94 minutes, and layout pictures equal byte for
+byte to route4_eco3's). The release
 run's `signoff run --release` found its 19 recorded
 figures equal to route4_eco3's recorded sign-off (`runs/signoff.csv`, ECO
 scripts of commit 3f860db), and its layout equal to route4_eco3's. The
@@ -98,12 +101,6 @@ the ECO cleared it, so the select registers were not duplicated.
 
 ### Open items that the table does not show
 
-* The release run was made in parts, in clean clones whose `build/`
-  started empty: the flow's stages at commit 3f860db, then the ECO stage,
-  `signoff run --release`, the project's scripts and the views at commit
-  3005e8d, on the stages that the first part had finished. No single run
-  went from an empty `build/` to the end; the flow's stage keys are the
-  same at both commits (`runs/release_1.2.rst`).
 * Half of the leakage left is the `clk` tree's: its SLVT buffers and clock
   gates hold 226 of the 472 uW at SS. The recovery leaves the tree as it is
   (`doc/plan.rst`, Leakage), since an LVT or RVT tree is a change to the
@@ -161,15 +158,18 @@ the ECO cleared it, so the select registers were not duplicated.
   that the flow drops are traced there: the floorplan step removes unread
   bits of the lane map's and the request queue's prefetch entries (route4:
   10,718 flops synthesized, 10,331 placed).
-* CI misses its 20-minute aim in six of seven recent runs, and its time
-  varies with the machine. `.ci/run` in clean clones with an empty `HOME`
+* CI missed its 20-minute aim in seven of the eight runs on the machine
+  that made releases 1.1 and 1.2, and met it on the machine that replaced
+  it: 11.0 minutes at commit 65ea45f, beside the start of the release
+  rebuild (`runs/release_1.2.rst`, fifth part). Its time varies with the
+  machine. `.ci/run` in clean clones with an empty `HOME`
   passed 6 of 6 steps each time: 28.1 minutes at commit b50b6de on an
   otherwise idle machine, 18.3 minutes at commit 92c3cfe with
   `make views-check` (2 threads) beside it, 25.9 minutes at commit 81dda0b
   and 21.3 minutes at commit 85e2803, both on an otherwise idle machine,
   25 minutes at commit fe45ee9 beside the views and a flow rebuild, 23
-  minutes at commit ae27102 beside an ECO run, and 26 minutes at the release
-  commit 98b7fe3 beside its sign-off. The runs at b50b6de, 92c3cfe and
+  minutes at commit ae27102 beside an ECO run, 26 minutes at the release
+  commit 98b7fe3 beside its sign-off, and 24.2 minutes at commit 65ea45f. The runs at b50b6de, 92c3cfe and
   81dda0b made the same global
   placement (the same overflow and wire length trace), whose step took 813,
   530 and 833 s, and synthesis on one thread took 201, 148 and 172 s. The flow
