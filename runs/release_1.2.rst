@@ -253,3 +253,9 @@ files on an empty ``build/``, with the same layout and figures.
 ``.ci/run`` in a clean clone of 65ea45f at ``/tmp/ci15`` with an empty
 ``HOME`` passed 6 of 6 steps (flow 4 of 4, test 6 of 6) in 11.0 minutes,
 beside the start of that run.
+
+In the same clone, ``make views views-check views-bad`` then passed 38 of 38
+items in 12.5 minutes (port timing within 2.25 ps at SS and 1.82 ps at FF;
+the views' leakage 1,245.47 uW at SS and 810.68 uW at FF), and every broken
+case failed its item. ``.ci/run`` in a clean clone of commit f51ec44, which
+records this part, passed 6 of 6 steps in 12.5 minutes.

@@ -100,3 +100,5 @@ ci_65ea45f,2026-12-22 07:35,8,.ci/run in a clean clone of 65ea45f with an empty 
 rel12_empty_build,2026-12-22 11:37,8,make signoff --release in a clean clone of 65ea45f on an empty build/ on another machine: every stage rebuilt in one run of 94 min; same figures and pictures as route4_eco3; lock not applicable (no locked files beside the clone),10.06,0,2.44,,0,32277,54.2,68045,release_1.2.rst
 rel12_empty_build_lock,2026-12-22 14:42,8,the same clone with the locked files beside it: every stage up to date; SIGNOFF PASS 29 checks with record 19 of 19; scripts 6 of 6 in 29 min,10.06,0,2.44,,0,32277,54.2,68045,release_1.2.rst
 ci_65ea45f_b,2026-12-22 10:15,8,.ci/run in a clean clone of 65ea45f with an empty HOME on the other machine: 6 of 6 steps in 11.0 minutes,,,,,,,,,release_1.2.rst
+views_empty_build,2026-12-22 15:33,2,make views views-check views-bad on the one-run rebuild at 65ea45f: 38 of 38 in 12.5 min; every broken case failed its item,,,,,,,,,release_1.2.rst
+ci_f51ec44,2026-12-22 15:39,8,.ci/run in a clean clone of f51ec44 with an empty HOME: 6 of 6 steps in 12.5 minutes,,,,,,,,,release_1.2.rst
