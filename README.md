@@ -161,7 +161,8 @@ the ECO cleared it, so the select registers were not duplicated.
 * CI missed its 20-minute aim in seven of the eight runs on the machine
   that made releases 1.1 and 1.2, and met it on the machine that replaced
   it: 11.0 minutes at commit 65ea45f, beside the start of the release
-  rebuild (`runs/release_1.2.rst`, fifth part). Its time varies with the
+  rebuild, and 12.5 minutes at commit f51ec44 (`runs/release_1.2.rst`,
+  fifth part). Its time varies with the
   machine. `.ci/run` in clean clones with an empty `HOME`
   passed 6 of 6 steps each time: 28.1 minutes at commit b50b6de on an
   otherwise idle machine, 18.3 minutes at commit 92c3cfe with
@@ -169,8 +170,8 @@ the ECO cleared it, so the select registers were not duplicated.
   and 21.3 minutes at commit 85e2803, both on an otherwise idle machine,
   25 minutes at commit fe45ee9 beside the views and a flow rebuild, 23
   minutes at commit ae27102 beside an ECO run, 26 minutes at the release
-  commit 98b7fe3 beside its sign-off, and 24.2 minutes at commit 65ea45f. The runs at b50b6de, 92c3cfe and
-  81dda0b made the same global
+  commit 98b7fe3 beside its sign-off, and 24.2 minutes at commit 65ea45f.
+  The runs at b50b6de, 92c3cfe and 81dda0b made the same global
   placement (the same overflow and wire length trace), whose step took 813,
   530 and 833 s, and synthesis on one thread took 201, 148 and 172 s. The flow
   group sets the time: synthesis, the floorplan and timing-driven global
