@@ -136,20 +136,32 @@ export TREE_SDC = $(PROJECT_DIR)/flow/tree_constraints.sdc
 # 60 um (width plus height), each under its own clone of the gate, and the
 # free registers into parts under a BUFx4f, whose delay is near the gate's.
 # Each part's leaf buffers drive at most 24 registers within 30 um. The
-# trials behind these values are in runs/route4_clock_tree.rst.
+# trials behind these values are in runs/route4_clock_tree.rst. Every level
+# is of one flavour, so that the tree keeps its balance from SS to FF.
 export CLOCK_TREE_BUFFER = BUFx24_ASAP7_75t_SL
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
-export CLOCK_GROUP_BUFFER = BUFx4f_ASAP7_75t_SL
-export CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
-export CLOCK_SRAM_BUFFER = BUFx12_ASAP7_75t_SL
+export CLOCK_TAP_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GROUP_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export CLOCK_SRAM_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_GROUP_SINKS = 96
 export CLOCK_GROUP_SPAN = 60
 export CLOCK_LEAF_SINKS = 24
 export CLOCK_LEAF_SPAN = 30
 
+# Balance the clk tree by cell size
+# The taps, parts, leaves and SRAM buffers each take the size of their own
+# family and flavour that brings their branch to the level's target. The
+# SRAMs are clocked CLOCK_SRAM_LEAD_PS ahead of the registers (see
+# doc/plan.rst, Clock trees).
+export CLOCK_BUFFER_SIZES = 2 3 4 4f 5 6f 8 10 12 12f 16f 24
+export CLOCK_GATE_SIZES = 2 3 4 5
+export CLOCK_TREE_SLEW_MAX_PS = 45
+export CLOCK_SRAM_LEAD_PS = 30
+
 # Build hclk's tree with the builder
-# Clusters of 30 sinks within 60 um and BUFx12 to BUFx24 in SLVT.
-export CTS_ARGS = -clk_nets hclk -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 60 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
+# Clusters of 30 sinks within 60 um and BUFx12 to BUFx24 in LVT.
+export CTS_ARGS = -clk_nets hclk -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 60 -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 
 # Route on M1 to M7
 # The supply mesh takes M8 and M9. Repair after global routing is the
@@ -157,7 +169,6 @@ export CTS_ARGS = -clk_nets hclk -sink_clustering_enable -repair_clock_nets -sin
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_trunk.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
@@ -171,8 +182,9 @@ export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)
 # design's extracted parasitics, which keeps every wire. Where violations
 # remain and ECO_BUFFERS is 1, it then repairs setup and hold with buffers,
 # legalizes the new cells inside the staging fence and routes the touched
-# nets again. Before the data swaps it trims the clk skew by threshold swaps
-# of clock cells (flow/eco_clock.tcl).
+# nets again. Hold under ECO_HOLD_MARGIN counts as a violation. The margin
+# leaves room for the 4 to 6 ps that hold inside a block read worse in flat
+# timing at a top (doc/plan.rst, Clock trees).
 export ECO_TCL = $(PROJECT_DIR)/flow/eco.tcl
 export ECO_EXTRACT_TCL = $(PROJECT_DIR)/flow/eco_extract.tcl
 export ECO_SWAP_TCL = $(PROJECT_DIR)/flow/eco_swap.tcl
@@ -188,13 +200,10 @@ export ECO_HOLD_MARGIN = 5
 export ECO_SWAP_PATHS = 100
 export ECO_SWAP_GAIN = 0.5
 export ECO_SLVT_SHARE = 35
-# Trim the clk skew by threshold swaps of clock cells down to this (ps)
-# The limit is 80 ps at SS (requirements, Targets). Route4's routed tree had
-# 90.5 ps, and a trial of the same swaps reached 77.3 ps at a target of 77.5
-# (runs/route4.rst); 70 leaves room for the sign-off extraction.
+# Measure the clk skew at the slow corner (flow/eco_clock.tcl)
 export ECO_CLOCK_TCL = $(PROJECT_DIR)/flow/eco_clock.tcl
-export ECO_SKEW_TARGET = 70
-# Recover leakage by swaps to RVT after the skew trim (flow/eco_recover.tcl)
+
+# Recover leakage by swaps to RVT (flow/eco_recover.tcl)
 # Each round takes the candidates whose worst slack is at least its
 # threshold (ps), slackest first. The swaps keep every setup path above
 # 10 ps, release 1.1's worst slack at SS; at the ECO's 5 ps a trial left 268

@@ -3,11 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_master [[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)]
+set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)]
 set sram_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)]
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set group_master [[ord::get_db] findMaster $::env(CLOCK_GROUP_BUFFER)]
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
-foreach master [list $tree_master $sram_master $gate_master $group_master $leaf_master] {
+foreach master [list $tree_master $tap_master $sram_master $gate_master $group_master $leaf_master] {
   if {$master eq "NULL"} {
     utl::error FLW 940 "A clock tree cell of the configuration is not in the library."
   }
@@ -176,20 +177,31 @@ foreach quadrant_column {0 1} {
       foreach row [list [expr {2 * $quadrant_row}] [expr {2 * $quadrant_row + 1}]] {
         set x [expr {$core_x0 + ($column + 0.5) * $region_width}]
         set y [expr {$core_y0 + ($row + 0.5) * $region_height}]
-        set tap_net [tree_buffer $tree_master "clktree_tap_${column}_${row}" $quadrant_net $x $y]
+        set tap_net [tree_buffer $tap_master "clktree_tap_${column}_${row}" $quadrant_net $x $y]
         dict set taps [list $column $row] [list $tap_net $x $y]
       }
     }
   }
 }
 
+# Find the tap nearest to a point
+proc tree_nearest_tap {x y} {
+  upvar taps taps
+  set best ""
+  dict for {key entry} $taps {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $key $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
 # Build each part below its tap
 # Each part gets its own clock gate, a clone of its gate, or for free
 # registers a buffer of about the gate's delay, so that every register sits
 # below the same levels. Below it, each leaf buffer drives a compact set of
-# registers. Every part's cell and every leaf buffer is of one size. Cells
-# sized down on light branches made the spread wider in a trial, since their
-# own delay drops less than their load does.
+# registers.
 set clones 0
 set group_buffers 0
 set leaves 0
@@ -254,15 +266,8 @@ dict for {name pins} $macro_pins {
   set pin_x [expr {$sum_x / [llength $pins]}]
   set pin_y [expr {$sum_y / [llength $pins]}]
   set outward [expr {[$inst getOrient] eq "MY" ? 1.5 : -1.5}]
-  set best ""
-  dict for {tap entry} $taps {
-    lassign $entry tap_net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $tap_net]
-    }
-  }
-  set macro_net [tree_buffer $sram_master "clktree_macro_$macro_index" [lindex $best 1] \
+  set tap_net [lindex [dict get $taps [tree_nearest_tap $pin_x $pin_y]] 0]
+  set macro_net [tree_buffer $sram_master "clktree_macro_$macro_index" $tap_net \
     [expr {$pin_x + $outward * $dbu}] $pin_y]
   foreach iterm $pins {
     $iterm connect $macro_net
@@ -270,11 +275,144 @@ dict for {name pins} $macro_pins {
   incr macro_index
 }
 
-# Route the trunk and the H wide and spaced
-# Every net above the taps gets twice the width and spacing, so that the
-# router builds the wire that the estimate assumes, on the upper layers.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the trunk and the H spaced
+# Every net above the taps gets twice the spacing at the default width. At
+# twice the width as well, the router left 72 Rect Only markers on these
+# nets where the wide M4 and M5 wires met their vias (route4).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach layer [[ord::get_db_tech] getLayers] {
+  set layer_rule [$trunk_rule getLayerRule $layer]
+  if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+    utl::error FLW 942 "clock_trunk on [$layer getName] is [$layer_rule getWidth] dbu wide, not the layer's [$layer getWidth]."
+  }
+}
 puts "Clock: [llength $trunk_nets] trunk nets routed with the clock_trunk rule"
+
+# Balance the levels by cell size
+# Each cell of a level takes the size of its own family and flavour that
+# brings the mean arrival at its loads closest to the level's target. The
+# target is the latest arrival that the level reaches with every cell at its
+# fastest size, so heavy branches keep their strongest cell and light ones
+# take slower sizes. Levels go from the taps down, so each level also takes
+# up what the one above left. The SRAMs' buffers aim at the registers'
+# arrival less CLOCK_SRAM_LEAD_PS. A size whose loads see more slew than
+# CLOCK_TREE_SLEW_MAX_PS at SS is not taken. Wires are estimated as the
+# flow estimates them (flow/place_rc.tcl).
+proc tree_sizes {master} {
+  if {![regexp {^([A-Z]+)x[0-9a-zA-Z]+?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family suffix]} {
+    utl::error FLW 943 "Clock tree cell [$master getName] has no size in its name."
+  }
+  set sizes [expr {$family eq "ICG" ? $::env(CLOCK_GATE_SIZES) : $::env(CLOCK_BUFFER_SIZES)}]
+  set masters {}
+  foreach size $sizes {
+    set candidate [[ord::get_db] findMaster "${family}x${size}${suffix}"]
+    if {$candidate ne "NULL"} {
+      lappend masters $candidate
+    }
+  }
+  if {$master ni $masters} {
+    lappend masters $master
+  }
+  return $masters
+}
+
+proc tree_loads {inst} {
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set pins {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+# Mean arrival and worst slew at a cell's loads
+proc tree_measure {pins} {
+  set sum 0.0
+  set slew 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return [list [expr {$sum / [llength $pins]}] $slew]
+}
+
+# Swap a cell's master and estimate its nets again
+# swapMaster drops the parasitics of every net on the cell, and the timer
+# then sees those nets without wire.
+proc tree_swap {inst master} {
+  $inst swapMaster $master
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+}
+
+# Size each cell to the arrival closest to the level's target
+proc tree_balance {name insts {target ""}} {
+  set before {}
+  set trials {}
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set pins [tree_loads $inst]
+    lappend before [lindex [tree_measure $pins] 0]
+    set rows {}
+    foreach candidate [tree_sizes $master] {
+      if {$candidate ne $master} {
+        tree_swap $inst $candidate
+      }
+      lassign [tree_measure $pins] arrival slew
+      if {$slew <= $::env(CLOCK_TREE_SLEW_MAX_PS) || $candidate eq $master} {
+        lappend rows [list $candidate $arrival]
+      }
+      if {$candidate ne $master} {
+        tree_swap $inst $master
+      }
+    }
+    dict set trials $inst $rows
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[lmap rows [dict values $trials] {tcl::mathfunc::min {*}[lmap row $rows {lindex $row 1}]}]]
+  }
+  dict for {inst rows} $trials {
+    set best [lindex [lsort -real -index 1 [lmap row $rows {list [lindex $row 0] [expr {abs([lindex $row 1] - $target)}]}]] 0 0]
+    if {$best ne [$inst getMaster]} {
+      tree_swap $inst $best
+    }
+  }
+  set after [lmap inst $insts {lindex [tree_measure [tree_loads $inst]] 0}]
+  set sizes {}
+  foreach inst $insts {
+    dict incr sizes [[$inst getMaster] getName]
+  }
+  puts [format "Clock balance %-6s %3d cells, arrivals %.1f to %.1f ps before, %.1f to %.1f ps after, target %.1f ps: %s" \
+    $name [llength $insts] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $target \
+    [join [lmap {master count} $sizes {string cat $master x $count}] " "]]
+  return $target
+}
+
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+set level_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach {level pattern} {tap clktree_tap_* part clktree_group_* part *_clone_* leaf clktree_leaf_* macro clktree_macro_*} {
+    if {[string match $pattern $name]} {
+      dict lappend level_cells $level $inst
+      break
+    }
+  }
+}
+tree_balance tap [dict get $level_cells tap]
+tree_balance part [dict get $level_cells part]
+set registers [tree_balance leaf [dict get $level_cells leaf]]
+tree_balance macro [dict get $level_cells macro] [expr {$registers - $::env(CLOCK_SRAM_LEAD_PS)}]
+unset_propagated_clock [get_clocks clk]

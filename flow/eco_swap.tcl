@@ -19,14 +19,6 @@ set before [eco_report before]
 eco_save_figures $before before
 puts "ECO SLVT share before: [eco_count_slvt]"
 
-# Trim the clk skew first
-# The data swaps that follow then see the clock arrivals that stay.
-set report $::env(REPORTS_DIR)/eco_clock_swaps.rpt
-set stream [open $report w]
-set clock_swaps [eco_clock_swaps $::env(ECO_SKEW_TARGET) $stream]
-close $stream
-puts "ECO: $clock_swaps clock cells swapped, every trial is listed in $report"
-
 # Recover leakage before the setup and hold swaps
 # Cells with room move to RVT (flow/eco_recover.tcl), so that the swaps
 # after it start from the slower cells and no path is left under a margin.
@@ -51,7 +43,7 @@ puts $stream "result: kept, no gain (under ECO_SWAP_GAIN), hold or setup (refuse
   share (refused at the SLVT limit)"
 set setup_swaps [eco_swap_paths setup $stream]
 set hold_swaps [eco_swap_paths hold $stream]
-set summary "ECO swaps: $clock_swaps for clk skew, $recovered to RVT, $setup_swaps for setup, $hold_swaps for hold, SLVT share [eco_count_slvt]\
+set summary "ECO swaps: $recovered to RVT, $setup_swaps for setup, $hold_swaps for hold, SLVT share [eco_count_slvt]\
   (limit $::env(ECO_SLVT_SHARE)%)"
 puts $stream $summary
 close $stream
@@ -69,10 +61,12 @@ set after [eco_report swapped]
 eco_compare $before $after "ECO figures: before on eco_before.spef, after the swaps on eco_swap.spef"
 
 # Ask for the buffer repair where violations remain
+# Hold counts as a violation under the ECO's hold margin, which is the
+# margin that the buffer repair brings it to.
 # The buffer repair in eco.tcl reroutes the nets that it touches, so it runs
 # only with ECO_BUFFERS set to 1.
 dict with after {
-  set violations [expr { $setup < 0 || $hold < 0 || $slew > 0 }]
+  set violations [expr { $setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $slew > 0 }]
 }
 if { !$violations } {
   puts "ECO: no violation left after the swaps"

@@ -84,7 +84,7 @@ if {$region ne "NULL"} {
 # tree names top-level buffers after a unit's net (clkbuf_0_u_return\/launch_clk).
 # Taps and other physical-only cells carry no data and are left out.
 # With PICTURE_UNITS set to clock, the cells of the clk tree are drawn by
-# level instead, and every other cell goes with the top level. With it set
+# level and flavour instead, and every other cell goes with the top level. With it set
 # to flavour, every cell is drawn by its threshold flavour.
 set clock_mode [expr {[picture_setting PICTURE_UNITS unit] eq "clock"}]
 set flavour_mode [expr {[picture_setting PICTURE_UNITS unit] eq "flavour"}]
@@ -111,8 +111,8 @@ foreach inst [$block getInsts] {
   if {$clock_mode} {
     set unit ""
     foreach {level pattern} $clock_levels {
-      if {[string match $pattern $name]} {
-        set unit $level
+      if {[string match $pattern $name] && [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+        set unit "$level, [dict get {R RVT L LVT SL SLVT} $flavour]"
         break
       }
     }
