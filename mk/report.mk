@@ -6,7 +6,7 @@ REPORT_FOLDER = $(CURDIR)/build/reports
 
 .PHONY: clock-report layout-report leakage-report report-bad flavour-picture layout-picture placement-picture clock-tree-picture
 
-# Measure insertion delay and skew at SS
+# Measure insertion delay and skew at SS and FF, and check the clk tree
 # Without a SPEF beside the database the script extracts the routed wires.
 clock-report:
 	@mkdir -p $(REPORT_FOLDER)

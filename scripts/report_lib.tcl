@@ -161,8 +161,9 @@ proc report_flow_list {config name} {
 # every net unannotated for the timer (739 clk nets of release 1.1).
 # Otherwise the estimate follows the global route, or the placement when the
 # database holds no global route. PLATFORM_DIR and the wire layers
-# (flow/place_rc.tcl) must be set first.
-proc report_parasitics {block spef} {
+# (flow/place_rc.tcl) must be set first. A session with several corners
+# names them in CORNERS, so that each reads the SPEF.
+proc report_parasitics {block spef {corners {}}} {
   set routed 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -171,7 +172,7 @@ proc report_parasitics {block spef} {
     }
   }
   if {$spef ne ""} {
-    read_spef $spef
+    report_read_spef $spef $corners
     return "SPEF $spef"
   }
   if {$routed} {
@@ -181,7 +182,7 @@ proc report_parasitics {block spef} {
     set channel [file tempfile file report.spef]
     close $channel
     write_spef $file
-    read_spef $file
+    report_read_spef $file $corners
     file delete $file
     return "extracted from the routed wires with [file tail $rules], no SPEF given"
   }
@@ -191,6 +192,20 @@ proc report_parasitics {block spef} {
   }
   estimate_parasitics -placement
   return "estimated from the placement"
+}
+
+# Read a SPEF at each named corner, or once without corners
+# Without -corner, read_spef annotates one corner of a session only. In the
+# clock report's session with SS and FF, the FF latencies on a routed SPEF
+# then came out up to 9.9 ps early against a session with FF alone.
+proc report_read_spef {file corners} {
+  if {[llength $corners] == 0} {
+    read_spef $file
+    return
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $file
+  }
 }
 
 # Find the cells of the clock networks

@@ -7,7 +7,7 @@ good=${REPORT_ODB:-$root/build/flow/results/asap7/sabah_lsu/base/6_final.odb}
 spef=${REPORT_SPEF:-}
 work=${REPORT_WORK:-$root/build/reports/bad}
 mkdir -p "$work"
-unset REPORT_OUT CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS SLVT_MAX_PCT UTILIZATION_MAX_PCT LIMITS LEAKAGE_CORNER LEAKAGE_MAX_UW FLOW_CONFIG REPORT_SDC
+unset REPORT_OUT CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS CLOCK_TAP_SPREAD_MAX_PS SLVT_MAX_PCT UTILIZATION_MAX_PCT LIMITS LEAKAGE_CORNER LEAKAGE_MAX_UW FLOW_CONFIG REPORT_SDC
 
 if [ ! -r "$good" ]; then
   echo "report_bad: cannot read $good"
@@ -63,14 +63,37 @@ expect_fail() {
     failed=$((failed + 1))
     return
   fi
+  rm -f "$work/$name.log" "$work/$name.status"
   run_report "$script" "$work/$name.log" "$@"
   status=$?
-  if [ $status -ne 0 ] && grep -q "^FAIL  $item " "$work/$name.log"; then
+  echo $status > "$work/$name.status"
+  judge_case "$name" "$script" "$item"
+}
+
+# Judge one item of a case that has run
+# $1 case, $2 script, $3 item
+judge_case() {
+  name=$1
+  script=$2
+  item=$3
+  status=$(cat "$work/$name.status" 2>/dev/null)
+  if [ -n "$status" ] && [ "$status" -ne 0 ] && grep -q "^FAIL  $item " "$work/$name.log"; then
     echo "report_bad: $name passed, $script exits $status with $(grep -m 1 "^FAIL  $item " "$work/$name.log" | tr -s ' ')"
   else
-    echo "report_bad: $name FAILED, $script exits $status without failing $item"
+    echo "report_bad: $name FAILED, $script exits ${status:-nothing} without failing $item"
     failed=$((failed + 1))
   fi
+}
+
+# Expect one more item to fail in a case that has run
+# $1 case, $2 script, $3 item
+expect_also() {
+  if ! grep -q "^PASS  $3 " "$work/${2%_report}_good.log"; then
+    echo "report_bad: $1 FAILED, $3 does not pass on the good run"
+    failed=$((failed + 1))
+    return
+  fi
+  judge_case "$@"
 }
 
 # Delay one fabric register's clock through twelve hold buffers
@@ -117,6 +140,7 @@ $pin connect $net
 puts "late_sink: [$flop getName]"
 '; then
   expect_fail late_sink clock_report hclk_skew REPORT_ODB="$work/late_sink.odb"
+  expect_also late_sink clock_report hclk_skew_ff
 else
   echo "report_bad: late_sink FAILED, cannot build it"
   failed=$((failed + 1))
@@ -124,6 +148,96 @@ fi
 
 # Name a SPEF that does not exist
 expect_fail missing_spef clock_report clock_report REPORT_SPEF="$work/missing.spef"
+
+# Leave LVT out of the FF libraries, then leave the FF libraries out
+printf 'include %s\nexport FAST_LIB_FILES = $(foreach file,$(BC_NLDM_LIB_FILES),$(if $(findstring _LVT_FF_,$(file)),,$(file))) $(ADDITIONAL_LIBS)\n' \
+  "$root/flow/config.mk" > "$work/no_fast_lvt.mk"
+expect_fail no_fast_lvt clock_report clock_report FLOW_CONFIG="$work/no_fast_lvt.mk"
+printf 'include %s\nexport FAST_LIB_FILES =\n' "$root/flow/config.mk" > "$work/no_fast_libraries.mk"
+expect_fail no_fast_libraries clock_report clock_report FLOW_CONFIG="$work/no_fast_libraries.mk"
+
+# Swap one leaf buffer to another flavour
+echo "report_bad: building leaf_flavour"
+if make_case leaf_flavour '
+set inst [$block findInst clktree_leaf_0]
+if {$inst eq "NULL"} {
+  error "no clktree_leaf_0"
+}
+set name [[$inst getMaster] getName]
+set suffix [expr {[string match *_SL $name] ? "_ASAP7_75t_L" : "_ASAP7_75t_SL"}]
+set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $name $suffix]]
+if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
+  error "cannot swap $name"
+}
+puts "leaf_flavour: clktree_leaf_0 from $name to [$twin getName]"
+'; then
+  expect_fail leaf_flavour clock_report clk_level_flavour REPORT_ODB="$work/leaf_flavour.odb"
+else
+  echo "report_bad: leaf_flavour FAILED, cannot build it"
+  failed=$((failed + 1))
+fi
+
+# Swap one tap buffer for a BUFx2 of its flavour
+echo "report_bad: building weak_tap"
+if make_case weak_tap '
+set inst [$block findInst clktree_tap_1_1]
+if {$inst eq "NULL"} {
+  error "no clktree_tap_1_1"
+}
+set name [[$inst getMaster] getName]
+set weak [[ord::get_db] findMaster [regsub {^[^_]+} $name BUFx2]]
+if {$weak eq "NULL" || ![$inst swapMaster $weak]} {
+  error "cannot swap $name"
+}
+puts "weak_tap: clktree_tap_1_1 from $name to [$weak getName]"
+'; then
+  expect_fail weak_tap clock_report clk_tap_spread REPORT_ODB="$work/weak_tap.odb"
+else
+  echo "report_bad: weak_tap FAILED, cannot build it"
+  failed=$((failed + 1))
+fi
+
+# Double the trunk rule's width after routing on one layer
+# Segments routed with the rule take its new width, so the layer is one
+# where the router wrote a trunk segment without the rule.
+echo "report_bad: building trunk_width"
+if make_case trunk_width '
+set rule [$block findNonDefaultRule clock_trunk]
+if {$rule eq "NULL"} {
+  error "no clock_trunk rule"
+}
+set chosen ""
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_trunk" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH} {
+      set layer [$decoder getLayer]
+      set ruled 0
+      set points 0
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      set ruled 1
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+      && [incr points] == 2 && !$ruled && $chosen eq "" && [$rule getLayerRule $layer] ne "NULL"} {
+      set chosen $layer
+    }
+  }
+}
+if {$chosen eq ""} {
+  error "no trunk segment without the rule"
+}
+set layer_rule [$rule getLayerRule $chosen]
+puts "trunk_width: clock_trunk on [$chosen getName] from [$layer_rule getWidth] to [expr {2 * [$layer_rule getWidth]}] dbu"
+$layer_rule setWidth [expr {2 * [$layer_rule getWidth]}]
+'; then
+  expect_fail trunk_width clock_report clk_trunk_width REPORT_ODB="$work/trunk_width.odb"
+else
+  echo "report_bad: trunk_width FAILED, cannot build it"
+  failed=$((failed + 1))
+fi
 
 # Drop the nets at the registers' clock pins from the SPEF
 # Without a SPEF the case starts from the placement estimate.
