@@ -1007,145 +1007,190 @@ Clock trees
 The ``clk`` tree is built by the project's script (``flow/cts_tree.tcl``)
 before the flow's tree builder runs, and the builder then builds only the
 ``hclk`` tree. The script finds the core outline, the ``clk`` pin, the
-clock gates and the macros by query. Every register reaches the pin through
-the same seven cells, so branches are balanced by structure and not by delay
-chains:
+clock gates and the macros by query, builds the levels below, and then sizes
+the cells of each level so that its branches arrive together. Every register
+reaches the pin through the same six cells. Each level is of one threshold
+flavour across the whole tree, so that every branch scales alike from SS to
+FF, where hold is signed.
 
-#. a BUFx24 beside the ``clk`` pin on the north edge, which drives a trunk
-   of about 90 um to the middle of the core,
-#. two BUFx24 at the middle, one for the west and one for the east half of
-   the first H, whose arms reach the middles of the four quadrants,
-#. a BUFx24 at the middle of each quadrant, which drives a second H to the
-   four taps of its quadrant,
-#. a BUFx24 at each of 16 taps, the middles of a 4 x 4 grid of regions laid
-   over the core,
-#. a part cell: a clone of a clock gate (ICGx4) for gated registers, or a
-   BUFx4f for free ones, whose delay is close to the gate's,
-#. a leaf buffer (BUFx8), and
-#. the register's clock pin.
-
-The trunk and both H levels carry the ``clock_trunk`` rule on M4 to M7,
-twice the spacing of each layer, so that their coupling stays low. Global
-routing reserves twice the width as well. Before detailed routing the rule
-is narrowed to the default width (``flow/route_trunk.tcl``), because at
-twice the width the router left 72 Rect Only markers on these nets, where
-the wide M4 and M5 wires met their vias, and cleared none of them in its
-last rounds (route4's first detailed routing, ``runs/route4.rst``). Every
-clock wire is estimated at the default width on M5 (19.3 ohm/um,
-0.172 fF/um). Below the taps the nets are short and take the flow's default
-rule.
-
-Clock gates are split in the flow, and the RTL keeps one gate per enable.
-Each gate's registers, and the free registers as one more group, are cut
-into compact parts of at most 96 registers that span at most 60 um (width
-plus height). Each part hangs on the tap of the region that holds its
-middle. A gated part gets its own clone of the gate at its middle, with the
-gate's enable and test enable, and the original gate is removed. On route4's
-placement the 34 gates became 154 clones, and the free registers 25 parts.
-Each part is cut again into leaves of at most 24 registers within 30 um, one
-BUFx8 at the middle of each. A cut over the count is made across the longer
-side of the box at an equal share, and a cut over the span at the widest gap
-along that side, which takes outlying registers off without halving the
-rest. Small leaves are therefore allowed, and a part of a single leaf
-arrives up to 20 ps early. Cells sized down on light branches made the
-spread wider in a trial, because their own delay dropped less than their
-load did, so every part cell and leaf buffer is of one size.
-
-The macros hang on branches of their own. Each macro's clock pins (the
-register file's ``rclk`` and ``wclk`` share one) get a BUFx12 beside them,
-fed from the nearest tap. The macros therefore sit one level above the
-registers, and are clocked about 30 ps ahead of the registers around them.
-That offset is derived from the macro's hold. Every SRAM input needs 50 ps
-of hold after the SRAM's clock (the Liberty's figure, which the SDC's
-derate on the macros leaves as it is), so an input launched by a register clocked
-at the same time needs about five BUFx2 at FF, and the architecture planned
-7,000 such buffers. Clocking the SRAM 30 ps earlier takes 30 ps off every
-input's hold and costs the inputs the same setup. The input paths are a
-register beside the pins and a short wire, with several hundred picoseconds
-to spare, and the read paths into the return network gain the time. The
-skew limit is measured over every sink, macros included, so the registers'
-own spread must stay under about 50 ps.
-
-The levels at SS on route4's placement, at placement parasitics, after the
-flow's legalization (``Clock placed`` lines of the tree step's log):
-
-.. list-table::
+.. list-table:: Levels of the ``clk`` tree from the port to the register pins
    :header-rows: 1
 
    * - level
-     - cells
-     - fan-out
-     - net span
-     - cell delay
-     - output arrival
-   * - root
-     - 1 BUFx24
+     - cell
+     - flavour
+     - count
+     - delay budget at SS
+   * - root, beside the ``clk`` pin on the north edge, with a trunk of
+       about 90 um to the middle of the core
+     - BUFx24
+     - SLVT
+     - 1
+     - 50 ps
+   * - first H, one buffer for each half, arms to the middles of the
+       quadrants
+     - BUFx24
+     - SLVT
      - 2
-     - 90 um
-     - 25.3 ps
-     - 30.6 ps
-   * - half of the first H
-     - 2 BUFx24
-     - 2
-     - 136 to 139 um
-     - 33.0 ps
-     - 82.0 ps
-   * - quadrant
-     - 4 BUFx24
+     - 55 ps
+   * - quadrant, a second H to the four taps of the quadrant
+     - BUFx24
+     - SLVT
      - 4
-     - 102 um
-     - 38.3 to 38.7 ps
-     - 143.8 to 145.0 ps
-   * - tap
-     - 16 BUFx24
-     - 1 to 21
-     - 25 to 79 um
-     - 29.4 to 39.6 ps
-     - 183.9 to 194.2 ps
-   * - part, gated
-     - 154 ICGx4
-     - 1 to 6
-     - 0.4 to 48 um
-     - 19.2 to 37.8 ps
-     - 213.5 to 244.8 ps
-   * - part, free
-     - 25 BUFx4f
-     - 1 to 5
-     - 0.7 to 39 um
-     - 19.4 to 32.1 ps
-     - 209.2 to 235.0 ps
-   * - leaf
-     - 530 BUFx8
-     - 1 to 24
-     - up to 30 um
-     - 20 to 39 ps
-     - registers at 233.3 to 282.1 ps
-   * - macro
-     - 6 BUFx12
-     - 1 or 2
-     - 2 um
-     - 33.4 to 46.1 ps
-     - macros at 226.7 to 246.9 ps
+     - 55 ps
+   * - tap, at the middles of a 4 x 4 grid of regions
+     - BUFx24, or a smaller BUF where the tap is light
+     - SLVT
+     - 16
+     - 45 ps
+   * - part: a clone of the register's clock gate, or a buffer for free
+       registers
+     - ICGx2 to ICGx5, or BUFx2 to BUFx24
+     - LVT
+     - 154 clones and 25 buffers on the release's placement
+     - 55 ps
+   * - leaf, at most 24 registers within 30 um
+     - BUFx2 to BUFx24
+     - LVT
+     - 530
+     - 60 ps
+   * - SRAM buffer, beside each macro's clock pins, fed from the nearest tap
+     - BUFx5 to BUFx12
+     - LVT
+     - 6
+     - the registers' target less 30 ps
 
-The latest sink comes at 282.1 ps and the earliest at 226.7 ps, a skew of
-55.5 ps, against the flow's aims of 300 ps and 60 ps, which leave about
-50 ps and 20 ps of the limits (350 ps and 80 ps) for routing. The mean
-register arrives at 264.3 ps and the mean macro at 237.9 ps. The worst clock
-pin slew at SS is 42.8 ps. Half of the insertion lies in the five BUFx24
-levels above the part cells. The quadrants' inputs see 75 ps of slew over
-the 136 um arms of the first H, and each half of that H had its own buffer
-because one buffer for all four arms left 89 ps there. The spread of the
-part cells' inputs (186 to 210 ps) comes from the tap nets, which reach up
-to 21 loads over their region. The trials behind these choices are
-recorded in ``runs/route4_clock_tree.rst``.
+The budgets add up to 320 ps, against the flow's aim of 335 ps on its own
+routed layout, which keeps 15 ps of the 350 ps cap in hand for the shader
+clock spine. The skew budget is 80 ps on the flow's routed layout with no
+clock cell swapped in the ECO stage, and the tree step aims at 55 ps on
+placement parasitics.
 
-The tree step then reads the SDC again with propagated clocks, since the
-port budgets count from the mean arrival of the built tree, and repairs
-setup to a margin of 20 ps and hold to a margin of 12 ps at both corners.
-Before that, each scan chain is ordered again so that the registers under
-one leaf are neighbours (``flow/scan_restitch.tcl``). A Q-to-SI wire
-between registers under one leaf sees almost no skew and needs no hold
-buffer.
+LVT is the default flavour. The four levels above the parts stay SLVT on
+measured figures. With every level in LVT the tree reached 328.3 ps at
+placement, and with the taps alone in LVT 307.6 ps, against 298.0 ps with
+them in SLVT, each before routing adds its share (trials t1, t2 and t13 in
+``runs/route5_clock_tree.rst``). Those 23 cells leak about 20 uW at SS.
+The parts, leaves and SRAM buffers, 715 cells, are LVT, and so is the
+``hclk`` tree that the builder makes.
+
+Balance
+^^^^^^^
+
+Each gate's registers, and the free registers as one more group, are cut
+into compact parts of at most 96 registers that span at most 60 um (width
+plus height), and each part into leaves of at most 24 registers within
+30 um. Each part hangs on the tap of the region that holds its middle, and
+each SRAM buffer on the nearest tap.
+
+The levels are then balanced from the taps down, on the flow's placement
+parasitics. Every cell of a level is tried at each size of its own family
+and flavour (BUF x2 to x24, ICG x2 to x5), and keeps the size that brings
+the mean arrival at its loads closest to the level's target. The target is
+the latest arrival that the level reaches with each cell at its fastest
+size, so heavy branches keep a strong cell and light ones take a slower
+size. A size whose loads see more than 45 ps of slew at SS is not taken.
+Each level also takes up what the level above left. The SRAM buffers aim
+30 ps ahead of the registers' target.
+
+At light load every size of a buffer or gate has about the same delay, so a
+light branch cannot be slowed far by size alone. On the release's placement
+the taps' loads arrive within 16 ps of each other after sizing (188.4 to
+204.4 ps), the parts' loads within 31 ps, and the registers at 250.6 to
+298.0 ps. Only two taps take a smaller buffer, since a lighter tap slowed
+further would break the slew limit at its loads, so the taps' own delays
+keep the spread of their loads (1 to 21 parts).
+
+Two other ways were tried and left out. Moving parts between taps to even
+the taps' loads (11 to 13 each, from 1 to 21) made the tap nets up to
+94 um long, and at global routing the four middle taps' nets took up to
+53 ps of wire with 162 ps of slew, for an insertion of 371.1 ps and a skew
+of 105.9 ps. A buffer in front of each part that stays early after sizing
+narrowed the parts' spread from 32 to 14 ps but raised the insertion at
+placement to 318 to 323 ps and left the registers' spread as it was.
+
+What the estimate leaves out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow estimates every clock wire at M5's resistance and capacitance
+(19.3 ohm/um, 0.172 fF/um). On the routed layout of a tree of this shape
+without the sizing (run route5_lvt), the nets above the taps lay on M6 and
+M7 (11.9 and 12.5 ohm/um), and their wire delays fell from 18.4 to 17.6 ps
+(trunk), 24.0 to 15.1 ps (first H) and 13.0 to 9.5 ps (second H). The taps'
+nets grew from 11.1 to 14.0 ps on average and up to 28.1 ps, and the leaves'
+from 1.1 to 2.5 ps, from detours and via stacks down to M1. The first error
+is common to every branch and moves only the insertion, which fell from
+298.9 ps at placement to 287.2 ps routed. The second grows with the load of
+a branch, so the late branches stay late while the early ones come earlier,
+and the skew grew from 66.0 ps at placement to 82.9 ps at global routing
+and came back to 75.2 ps routed. The tree step's aim of 55 ps leaves room
+for that growth.
+
+Trunk rule
+^^^^^^^^^^
+
+The trunk and both H levels carry the ``clock_trunk`` rule on M4 to M7:
+each layer's default width and twice its spacing. The router builds that
+width. At twice the width as well, route4's router left 72 Rect Only
+markers where the wide M4 and M5 wires met their vias, and cleared none of
+them. The tree step stops if the rule's width on any layer differs from the
+layer's, and the clock report reads each trunk net's routed layers and
+widths back from the routed database.
+
+SRAM clocks
+^^^^^^^^^^^
+
+Every SRAM input needs 50 ps of hold after the SRAM's clock (the Liberty's
+figure), so an input launched by a register clocked at the same time needs
+about five BUFx2 at FF. The SRAM buffers are sized to clock the SRAMs 30 ps
+ahead of the registers' target at SS. The lead shrinks at FF, where hold is
+signed, since every delay scales by about 0.68 there (on a trial tree of
+this shape an SRAM led its launch register by 41.0 ps on average at SS and
+25.9 ps at FF), so hold repair still adds delay on the SRAM inputs at FF.
+The lead costs the inputs the same setup, which their paths (a register
+beside the pins and a short wire) have several hundred picoseconds to
+spare, and the read paths into the return network gain the time. The skew limit is measured over every
+sink, macros included, so the registers' own spread must stay under about
+50 ps.
+
+Clock gates, scan and hold
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A clone's enable is checked at the clone's own clock pin, which its tap
+drives, and it is launched by a register below a leaf. Sizing moves the
+registers toward a later common target, so every register-launched enable
+loses the time by which its launch register moved, up to 17.5 ps on a trial
+tree. The enable paths are repaired with every other setup path after the
+tree and after global routing. Scan shift runs
+at 100 MHz and has about 9 ns of setup to spare. Its hold is the skew at FF
+on each Q-to-SI hop, and each chain is ordered again by leaf after the tree
+(``flow/scan_restitch.tcl``) so that most hops stay under one leaf.
+
+Because each level is of one flavour, no swap inside a level moves one
+branch against the others between SS and FF. The arrivals at FF still do not
+follow those at SS in proportion, since wire delay does not scale with the
+corner and the cells' FF to SS ratios run from 0.49 (ICGx2) to 0.60
+(BUFx24, SLVT). On a trial tree the scan hops between leaves saw FF skews up
+to 14 ps off the scaled SS skew. The clock report therefore gives insertion
+and skew at FF beside SS on the same SPEF, and hold is repaired and signed
+at FF. The tree step reads the SDC again with propagated clocks,
+since the port budgets count from the mean arrival of the built tree, and
+repairs setup to 20 ps and hold to 12 ps at both corners. Repair after
+global routing holds 12 ps again. The ECO stage then brings every hold
+endpoint at FF to 5 ps (``ECO_HOLD_MARGIN``), with delay cells where a swap
+is not enough. The 5 ps cover the 4 to 6 ps that hold inside a block read
+worse in flat timing at a top than alone.
+
+Leakage and clock power
+^^^^^^^^^^^^^^^^^^^^^^^
+
+From the kit's Liberty at SS, an LVT buffer or clock gate leaks about 0.16
+of its SLVT twin. The plan expects the clock tree and clock gates to leak
+about 55 uW at SS against release 1.2's 226 uW: about 20 uW in the 23 SLVT
+cells above the parts and about 35 uW in the LVT cells below them and in
+the ``hclk`` tree. An LVT cell switches about the same capacitance as its
+SLVT twin, so the clock power at TT should stay within a few percent of
+release 1.2's 3.67 mW.
 
 Scan enable tree
 ~~~~~~~~~~~~~~~~
@@ -1388,7 +1433,7 @@ the staging file, the staging file itself, the L1 request path
      - 15
 
 Cells therefore change flavour on the routed layout, in the ECO stage,
-after the skew trim and ahead of the setup and hold swaps
+ahead of the setup and hold swaps
 (``flow/eco_recover.tcl``). An LVT cell moves to the RVT master of the same
 footprint, function and pins, so no wire changes and the extraction stays
 exact. Candidates are taken by falling slack in rounds (250, 150, 100, 70,
@@ -1408,12 +1453,9 @@ moves nine in ten of the cells.
 
 These cells keep their flavour:
 
-* The ``clk`` tree and its gates stay SLVT, except the cells that the skew
-  trim moves to LVT. An LVT tree level costs about 3 to 8 ps (route4's
-  trial), and a register passes seven levels, so an LVT tree would reach
-  318 to 353 ps of the 350 ps cap from release 1.1's 297 ps, with its skew
-  moved by amounts that only a new tree step could balance. The tree and
-  gates hold 226 uW at SS, and the target is met without them.
+* The ``clk`` tree and its gates keep the flavour that the tree step gives
+  each level (see Clock trees), since a swap inside one level would undo
+  its balance from SS to FF.
 * SLVT logic cells stay SLVT, since repair chose them for their speed.
 * The synchronizers' plain flops (``DFF*``) stay LVT, since an RVT flop
   resolves more slowly.
@@ -1438,7 +1480,9 @@ expects about 463 uW of standard-cell leakage at SS: 117 uW from the RVT
 cells, 108 uW from those left LVT, 12 uW of SLVT logic and 226 uW of clock
 tree and gates. That is 41% of release 1.1's figure, under the target of
 half (570 uW). At TT it expects about 59 uW, from 131.7 uW, so the power at
-TT drops by about 0.07 mW from 48.77 mW.
+TT drops by about 0.07 mW from 48.77 mW. Release 1.2 measured 472.1 uW at
+SS. With the ``clk`` tree below its taps in LVT (release 1.3), the clock
+tree and gates fall to about 55 uW and the total to about 300 uW.
 
 Clock-domain crossings
 ----------------------

@@ -102,3 +102,13 @@ rel12_empty_build_lock,2026-12-22 14:42,8,the same clone with the locked files b
 ci_65ea45f_b,2026-12-22 10:15,8,.ci/run in a clean clone of 65ea45f with an empty HOME on the other machine: 6 of 6 steps in 11.0 minutes,,,,,,,,,release_1.2.rst
 views_empty_build,2026-12-22 15:33,2,make views views-check views-bad on the one-run rebuild at 65ea45f: 38 of 38 in 12.5 min; every broken case failed its item,,,,,,,,,release_1.2.rst
 ci_f51ec44,2026-12-22 15:39,8,.ci/run in a clean clone of f51ec44 with an empty HOME: 6 of 6 steps in 12.5 minutes,,,,,,,,,release_1.2.rst
+tree_t1,2026-12-22 18:58,8,clock tree trial at placement: every level LVT without sizing; insertion 328.3 ps and skew 68.3 ps at SS,,,,,,,,,route5_clock_tree.rst
+tree_t2,2026-12-22 18:58,8,clock tree trial at placement: root and H levels SLVT and the rest LVT without sizing; 307.6 and 68.3 ps,,,,,,,,,route5_clock_tree.rst
+tree_t3,2026-12-22 19:01,8,clock tree trial at placement: t2 with each level sized to its target; 306.5 and 58.7 ps,,,,,,,,,route5_clock_tree.rst
+tree_t9,2026-12-22 19:36,8,clock tree trial at placement: t3 with 40 parts moved between taps; 316.8 and 59.2 ps,,,,,,,,,route5_clock_tree.rst
+tree_t10,2026-12-22 19:36,8,clock tree trial at placement: t9 with SLVT taps; 309.4 and 59.6 ps,,,,,,,,,route5_clock_tree.rst
+tree_t12,2026-12-22 20:18,8,clock tree trial at placement: t9 with DC gate sizes and a delay buffer in front of 140 early parts; 318.3 and 58.4 ps,,,,,,,,,route5_clock_tree.rst
+tree_t13,2026-12-22 20:58,8,clock tree trial at placement: t3 with SLVT taps (the release's tree; equal to an earlier run t5); 298.0 and 54.0 ps,,,,,,,,,route5_clock_tree.rst
+cts5_moves,2026-12-22 19:48,8,tree step and global routing with t9's tree at a 55 ps slew limit: clk 316.1 and 56.3 ps at placement; 371.1 and 105.9 ps at global routing,,,,,,,,,route5_clock_tree.rst
+cts5_delay,2026-12-22 20:23,8,tree step with t12's tree: clk 323.2 and 62.6 ps at placement; stopped in global routing,,,,,,,,,route5_clock_tree.rst
+route5_lvt,2026-12-22 20:45,8,rebuild of 14d300d whose tree step read a working copy with LVT below the taps (t2's tree with SLVT taps and no sizing); routed and final reports; clk 287.2 and 75.2 ps routed; stopped in the ECO stage,5.33,0,,0,0,32277,,,route5_clock_tree.rst

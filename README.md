@@ -31,6 +31,14 @@ sign-off, and is **signed off**. The current release is release 1.2, the
 leakage recovery (commit 98b7fe3, `doc/release_1.2.rst`); release 1.1 (commit deb76c0,
 `doc/release_1.1.rst`) was route4's layout after its second ECO stage.
 
+Release 1.3, the `clk` tree rebuilt in the tree step (LVT below the taps,
+each level sized to its target, the trunk rule at the routed width), is
+being built: its flow is on main from commit 5274854 and its release run
+has not ended, so nothing of it is signed off yet. The figures and the
+table below are release 1.2's, whose layout comes from the flow of commit
+14d300d; main's flow no longer rebuilds it. The trials that chose the new
+tree are in `runs/route5_clock_tree.rst`.
+
 Release 1.2 keeps route4's routed layout and wires, and its ECO stage
 recovers leakage (`flow/eco_recover.tcl`, `doc/plan.rst`, Leakage): it
 moves 59,699 LVT cells to the RVT master of the same footprint, keeps every
@@ -217,9 +225,9 @@ Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage |
 | `make report-bad`, `make gate-bad` | the project's scripts failing on broken inputs |
 | `make leakage-report` | standard-cell leakage at SS and TT by threshold flavour, cell class and unit, with the setup slack of the cells by unit at SS; fails over `LEAKAGE_MAX_UW` at SS (half of release 1.1's) |
-| `make layout-picture`, `make placement-picture`, `make clock-tree-picture`, `make flavour-picture` | PNGs of the streamed layout, of the placed cells by unit (full size and small), of the `clk` tree's cells by level, and of the cells by threshold flavour |
+| `make layout-picture`, `make placement-picture`, `make clock-tree-picture`, `make flavour-picture` | PNGs of the streamed layout, of the placed cells by unit (full size and small), of the `clk` tree's cells by level and flavour, and of the cells by threshold flavour |
 | `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF with the block's area and leakage, netlist, SPEF, SDC by mode), their check against the routed design, and the two together in 18 minutes on 2 threads in the release 1.2 run, and the check failing on broken views; `doc/integration.rst` explains them |
-| `make eco` | the ECO stage on the routed design's extracted parasitics (`flow/eco_extract.tcl`, `flow/eco_swap.tcl`): clock tree cells on the earliest `clk` branches swapped to a slower threshold flavour of the same footprint down to `ECO_SKEW_TARGET` (`flow/eco_clock.tcl`), then LVT cells with room swapped to RVT for leakage (`flow/eco_recover.tcl`), then cells on the worst setup and hold paths swapped for masters of the same function and footprint within the SLVT limit, so that no wire changes; with `ECO_BUFFERS=1` and violations left, buffer repair with every other cell locked and routing of the touched nets follow (`flow/eco.tcl`, `flow/eco_route.tcl`) |
+| `make eco` | the ECO stage on the routed design's extracted parasitics (`flow/eco_extract.tcl`, `flow/eco_swap.tcl`): LVT cells with room swapped to RVT for leakage (`flow/eco_recover.tcl`), then cells on the worst setup and hold paths swapped for masters of the same function and footprint within the SLVT limit, so that no wire changes, with the `clk` skew measured but no clock cell swapped (`flow/eco_clock.tcl`); with `ECO_BUFFERS=1` and violations left (hold at FF under `ECO_HOLD_MARGIN` counts), buffer repair with every other cell locked and routing of the touched nets follow (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make views-summary VIEWS_RUN_NAME=...`, `make views-summary-bad` | the integration guide's outline, pin, strap, clock and Liberty tables printed from the views, and the summary failing on broken views |
 | `make model` | both Murphi models (outside CI, about 3 minutes); `make model-faults` shows each seeded fault caught |
 
