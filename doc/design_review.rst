@@ -12,7 +12,13 @@ working cases through the ``clk`` tree of release 1.1 (doc/plan.rst, Clock
 trees) before it was routed, and their last column names route4's runs.
 Rows R28 to R33 come from working cases through the leakage recovery of
 release 1.2 (doc/plan.rst, Leakage) on a trial of the recovery on release
-1.1's layout, before the plan and the scripts were changed.
+1.1's layout, before the plan and the scripts were changed. Rows R34 to R40
+come from working cases through a draft of release 1.3's ``clk`` tree on
+two trials of the tree step (one with parts moved between taps, one with
+delay buffers in front of early parts as well), timed at SS, TT and FF at
+placement and at global routing, and from the kit's Liberty
+(``runs/route5_clock_tree.rst``). The draft was changed for each before the
+release run, and the last column names that run.
 
 Severity is serious where the case loses or corrupts data, hangs the unit or
 misses a fixed requirement, and moderate where it costs margin.
@@ -371,3 +377,93 @@ misses a fixed requirement, and moderate where it costs margin.
        their input is on a clock net (``report_clock_cells``).
      - the leakage report's class table
      - passes, 25 LVT clock cells on release 1.1
+   * - R34
+     - The draft's level budgets add up to 330 ps through a part with a
+       delay buffer, not 300 ps, and 140 of the 179 parts took one. That
+       tree measured 323.2 ps at SS at placement, and the tree with moved
+       parts but no delay buffers grew from 316.1 ps at placement to
+       371.1 ps at global routing, over the 350 ps cap.
+     - serious
+     - Delay buffers and part moves are left out of the tree step. The
+       budgets are restated from the measured levels (320 ps in all), and
+       the release's tree measures 298.0 ps at placement.
+     - ``make clock-report`` on the release's routed layout
+     - release run rel13, flow's routed layout: 287.7 ps at SS (298.0 ps at placement, 318.4 ps at global routing)
+   * - R35
+     - The SRAMs are clocked 30 ps ahead of the registers' target, and the
+       skew limit counts the macros. With the delay buffers the registers
+       spread over 279.4 to 323.2 ps and the macros began at 260.6 ps, a
+       skew of 62.6 ps at placement, of which the macros' lead on the mean
+       register was 43.3 ps. The tree with moved parts went from 56.3 ps
+       at placement to 105.9 ps at global routing.
+     - serious
+     - The release's tree has no delay buffers or moves, and its SRAMs
+       arrive inside the registers' spread (244.0 to 254.9 ps against
+       250.6 to 298.0 ps at placement), so the lead adds 6.6 ps of skew.
+     - ``make clock-report`` on the release's routed layout, SS and FF
+     - release run rel13, flow's routed layout: skew 65.3 ps at SS and 50.4 ps at FF; the ECO layout's report was not run before the stop
+   * - R36
+     - The draft says the 30 ps lead takes 30 ps off every SRAM input's
+       hold. Over the 1,279 SRAM inputs launched by a register, the SRAM
+       led its launch register by 41.0 ps on average at SS but by 25.9 ps
+       at FF, where hold is signed, and by 16.3 ps on the worst input
+       (lane map write data bit 81) with the derates and the common-path
+       credit. R24 found the same on release 1.1.
+     - moderate
+     - The plan states that the lead shrinks at FF and that the SRAM
+       inputs' hold is repaired at FF, and claims no fixed saving.
+     - sign-off hold at FF on the release's layout
+     - open: sign-off hold at FF did not run on the release layout before the stop; the ECO stage's own hold at FF is +8.44 ps after the recovery
+   * - R37
+     - The draft says that with one flavour per level the FF arrivals follow
+       SS in proportion. Sinks within 2 ps of each other at SS were up to
+       22.7 ps apart at FF, and on the 907 scan hops between leaves the FF
+       skew differed from the scaled SS skew by -17.4 to +17.8 ps. Wire
+       delay does not scale with the corner, and the cells' FF to SS ratios
+       range from 0.49 (ICGx2) to 0.60 (BUFx24, SLVT).
+     - moderate
+     - The claim is dropped. The clock report gives insertion and skew at
+       FF beside SS on every routed run, and hold is repaired and signed at
+       FF.
+     - ``make clock-report`` FF items and sign-off hold at FF on the
+       release's layout
+     - release run rel13, flow's routed layout: the FF items pass (205.0 ps, 50.4 ps); sign-off hold at FF not yet run
+   * - R38
+     - The draft sized the taps before the parts and never again, while the
+       parts took DC clock gates with 5.75 fF clock pins. One tap's loads
+       saw 119.8 ps of slew at SS, five of 16 exceeded the 55 ps limit, and
+       at global routing one moved tap (``clktree_tap_2_2``) took 53.4 ps of
+       wire with 162.5 ps of slew, and all 152 sinks over 335 ps hung
+       below it.
+     - serious
+     - The part sizes exclude the DC gates, the taps keep their regions'
+       parts (no moves), and the slew limit of a size is 45 ps at SS.
+     - the release's tree step log and ``make clock-report`` (tap delays
+       at SS)
+     - release run rel13: two taps took a smaller buffer and no part moved; the taps' routed delays spread over 28.5 ps at SS, a miss listed in ``signoff/pending``
+   * - R39
+     - The draft says a slower clone keeps its enable's setup. The registers
+       that launch the enables move later too. At the clones without a delay
+       buffer the enables lost 9.0 ps on average and up to 17.5 ps, and
+       after the tree step's repair the worst enable had 17.8 ps at SS,
+       under the 20 ps repair margin.
+     - moderate
+     - The plan states that a later register target costs every
+       register-launched enable the same time, and the enables are
+       repaired with every other setup path after the tree and after
+       global routing.
+     - sign-off setup at SS on the release's layout
+     - open: sign-off setup did not run on the release layout before the stop; the ECO stage's own setup at SS is +5.60 ps
+   * - R40
+     - The draft says the clock report reads each trunk net's routed layers
+       and widths back, but no script read them. The rule in the database
+       is as planned (M4 and M5 24 nm wide at 48 nm spacing, M6 and M7 32
+       at 64), so the tree step passes its own width check, and a trunk
+       built off the rule would go unseen.
+     - moderate
+     - The clock report reads each trunk net's wire and fails where a
+       segment's width is not the rule's (``clk_trunk_width``), and
+       ``make report-bad`` shows it failing on a changed rule.
+     - ``make clock-report`` and ``make report-bad`` on the release's
+       routed layout
+     - ``clk_trunk_width`` passes on rel13's flow layout (113 segments); ``make report-bad``'s trunk case failed its item on route5_lvt's layout

@@ -1,0 +1,152 @@
+Release 1.3: the release run
+============================
+
+The release run (rel13) is ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of commit 5274854 at ``/var/cache/sabah_lsu/rel13``, with
+``build/`` linked to an empty folder and the locked files beside the clone.
+It started at 21:07 and rebuilt every stage on 8 threads, detailed routing
+on 14. The clock, leakage and layout reports of commit 9edcd2e, whose clock
+report adds the FF, level, tap and trunk items, were run by hand on the
+flow's layout and the ECO layout of the same run, beside it.
+
+CI of commit 9edcd2e, in a clean clone with an empty ``HOME`` at nice 10
+beside this run, passed 6 of 6 steps (flow 4 of 4, test 6 of 6) in 22
+minutes.
+
+Synthesis to placement
+----------------------
+
+Every stage up to detailed placement has release 1.2's key, and the tree
+step took the same placed database as the trials of
+``runs/route5_clock_tree.rst``.
+
+Tree step
+---------
+
+The tree step built and sized the tree exactly as trial t13::
+
+    Clock balance tap     16 cells, arrivals 184.6 to 205.8 ps before, 188.4 to 204.4 ps after, target 205.8 ps: BUFx24_ASAP7_75t_SLx14 BUFx8_ASAP7_75t_SLx1 BUFx4_ASAP7_75t_SLx1
+    Clock balance part   179 cells, arrivals 216.5 to 252.4 ps before, 220.6 to 251.7 ps after, target 252.4 ps: ...
+    Clock balance leaf   530 cells, arrivals 245.3 to 296.1 ps before, 249.5 to 296.1 ps after, target 285.7 ps: ...
+    Clock balance macro    6 cells, arrivals 238.5 to 254.0 ps before, 243.7 to 254.0 ps after, target 255.7 ps: ...
+    Clock repaired: clk insertion 298.0 ps, skew 54.0 ps, worst sink slew 48.3 ps at SS
+
+The picture ``runs/rel13_clock_tree.png`` shows the tree step's cells by
+level and flavour.
+
+Global and detailed routing
+---------------------------
+
+Global routing's repair inserted 649 buffers for slew, resized 121 cells and
+inserted 43 buffers for setup (40 ps margin), and 329 hold buffers (12 ps
+margin), in 27 minutes::
+
+    Clock routed_globally: clk insertion 318.4 ps, skew 78.4 ps, worst sink slew 56.1 ps at SS
+    worst slack max 39.72
+    worst slack min 11.47
+
+The latest sinks moved from 298.0 to 318.4 ps while the mean moved by 4 ps,
+as in route5_lvt, where the skew then came back from 82.9 to 75.2 ps routed.
+Detailed routing ended with no violation after 7 rounds in 61.6 minutes::
+
+    [INFO DRT-0199]   Number of violations = 34935.
+    [INFO DRT-0199]   Number of violations = 5787.
+    [INFO DRT-0199]   Number of violations = 4590.
+    ...
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's own layout
+---------------------
+
+The clock report of commit 9edcd2e on the flow's routed layout and its SPEF
+(``base/6_final.odb``)::
+
+    PASS  clk_insertion          287.7 ps at u_line_buffer/read_line[462]$_DFF_P_/CLK (at most 350.0 ps)
+    PASS  clk_skew               65.3 ps over all 10119 sinks (at most 80.0 ps)
+    PASS  clk_insertion_ff       205.0 ps at u_line_buffer/read_line[469]$_DFF_P_/CLK (at most 350.0 ps)
+    PASS  clk_skew_ff            50.4 ps over all 10119 sinks (at most 80.0 ps)
+    PASS  hclk_insertion         112.0 ps at u_config/ahb_hreadyout$_SDFF_PP1_/CLK (at most 350.0 ps)
+    PASS  hclk_skew              10.4 ps over all 218 sinks (at most 80.0 ps)
+    PASS  hclk_insertion_ff      71.6 ps at u_config/ahb_hreadyout$_SDFF_PP1_/CLK (at most 350.0 ps)
+    PASS  hclk_skew_ff           8.6 ps over all 218 sinks (at most 80.0 ps)
+    PASS  clk_levels             8 levels of 1 to 530 cells
+    PASS  clk_level_flavour      one flavour at each of 8 levels
+    FAIL  clk_tap_spread         28.5 ps at SS over 16 taps, 31.2 ps at clktree_tap_0_3 to 59.7 ps at clktree_tap_2_2 (at most 10.0 ps)
+    PASS  clk_trunk_width        113 segments of 8 trunk nets, each at the rule's width of its layer
+
+The earliest ``clk`` sink is at 222.5 ps, the mean at 261.6 ps. The taps'
+routed delays at SS and FF (tap input to latest load)::
+
+    clktree_tap_0_0   11 loads (gate 4, group 6, macro 1)     SS  38.8 ps  FF  27.8 ps
+    clktree_tap_0_1   18 loads (gate 14, group 4)             SS  47.4 ps  FF  34.7 ps
+    clktree_tap_0_2   21 loads (gate 19, group 2)             SS  52.9 ps  FF  39.9 ps
+    clktree_tap_0_3    1 loads (group 1)                      SS  31.2 ps  FF  20.0 ps
+    clktree_tap_1_0   10 loads (gate 10)                      SS  44.6 ps  FF  33.7 ps
+    clktree_tap_1_1    9 loads (gate 8, macro 1)              SS  41.5 ps  FF  30.1 ps
+    clktree_tap_1_2   12 loads (gate 10, group 1, macro 1)    SS  49.7 ps  FF  39.5 ps
+    clktree_tap_1_3   20 loads (gate 13, group 7)             SS  54.2 ps  FF  43.5 ps
+    clktree_tap_2_0   13 loads (gate 13)                      SS  54.6 ps  FF  44.1 ps
+    clktree_tap_2_1    5 loads (gate 4, macro 1)              SS  40.9 ps  FF  27.0 ps
+    clktree_tap_2_2    7 loads (gate 6, macro 1)              SS  59.7 ps  FF  49.1 ps
+    clktree_tap_2_3    7 loads (gate 5, group 1, macro 1)     SS  39.1 ps  FF  28.2 ps
+    clktree_tap_3_0   11 loads (gate 11)                      SS  47.9 ps  FF  36.3 ps
+    clktree_tap_3_1   14 loads (gate 14)                      SS  45.0 ps  FF  32.7 ps
+    clktree_tap_3_2   12 loads (gate 10, group 2)             SS  41.8 ps  FF  30.5 ps
+    clktree_tap_3_3   14 loads (gate 13, group 1)             SS  52.1 ps  FF  43.0 ps
+
+The tap with one load is the fastest, and ``clktree_tap_2_2``, a middle tap
+with 7 loads, the slowest, from its routed wire. The leakage report at SS
+on this layout gives the ``clk`` and ``hclk`` tree 43.55 uW (575 LVT and
+24 SLVT cells) and the clock gates 7.54 uW (154 LVT), and 964.55 uW of
+standard cells in all, before the recovery; the layout report gives 121 of
+68,238 logic cells in SLVT (0.18%) and every staging cell inside the fence.
+
+ECO stage
+---------
+
+The ECO stage (``flow/eco_swap.tcl``) measured the flow's layout and
+recovered leakage as in release 1.2, then found no setup or hold path under
+its 5 ps margins::
+
+    ECO before: setup 4.95 ps, hold 0.84 ps, setup TNS 0.0 ps, slew violations 9, clk skew 65.3 ps
+    ECO recovery: 60067 of 67372 candidates to RVT (logic 48705, flops 8898, hold buffers 2464), 4933 refused (limit 17, setup 4916), 2372 under the last threshold, leakage 964.5 to 295.1 uW at the slow corner, 374 s
+    ECO setup round 1: 1 paths from 4.84 ps, 15 cells tried, 1 swapped in 5 s
+    ECO swaps: 60067 to RVT, 1 for setup, 0 for hold, SLVT share 122 of 68238 logic cells, 0.18% (limit 35%)
+    ECO swapped: setup 5.60 ps, hold 8.44 ps, setup TNS 0.0 ps, slew violations 9, clk skew 65.0 ps
+
+Hold at FF rose from 0.84 to 8.44 ps through the RVT launch cells, over the
+5 ps margin, so no hold cell was needed. Nine pins were over the Liberty
+slew limit at SS before and after the swaps, the worst 413.5 ps against
+320 ps at ``u_line_buffer/read_line[443]`` (SI), on nets driven by
+``u_line_buffer`` scan flops' QN, and two groups of pins in ``u_rotate`` at
+328.8 ps. The swaps cannot mend them, and the buffer repair (``flow/eco.tcl``)
+repairs setup and hold only, so it changed nothing and left no net to route::
+
+    ECO repaired: setup 5.60 ps, hold 8.44 ps, setup TNS 0.0 ps, slew violations 9, clk skew 65.0 ps
+    ECO: 0 nets to route again
+    ECO: 6 wire pieces joined over pins of 6 nets, 0 nets to route again
+
+The routing session then ran: the cut wire piece join of
+``flow/eco_route.tcl`` found and joined six pieces, and the router went
+over the whole design. Its first round took 12.6 minutes and left 3
+violations; the second round was at 40% after 4.8 minutes when this record
+was written (00:10), with no DRT-1231 in the log::
+
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 40% with 3 violations.
+
+The router had no net to reroute, so the three violations lie where the
+joined pieces meet the existing wires or where the router's check of the
+untouched layout differs from the main route's last round; which of the two
+was not read before the stop.
+
+Sign-off
+--------
+
+The release run had not reached ``signoff run`` when this record was
+written, so no sign-off figure, view, power figure, scan shift or four-state
+run of release 1.3 exists yet. The leakage and clock reports on the ECO
+layout did not run either. Run by run, what stands is the flow's layout
+above and the ECO stage's own figures.

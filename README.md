@@ -21,7 +21,8 @@ picture with counts, the `clk` tree by level and the routed layout are in
 `runs/` (`route4_placement.png`, `route4_clock_tree.png`, `route4.png`,
 `route4_eco2.png` for release 1.1's ECO layout, and `route4_eco3.png` and
 `route4_eco3_flavour.png`, the cells by threshold flavour, for the leakage
-recovery).
+recovery, and `rel13_clock_tree.png`, release 1.3's `clk` tree by level and
+flavour).
 
 ## Status
 
@@ -31,13 +32,28 @@ sign-off, and is **signed off**. The current release is release 1.2, the
 leakage recovery (commit 98b7fe3, `doc/release_1.2.rst`); release 1.1 (commit deb76c0,
 `doc/release_1.1.rst`) was route4's layout after its second ECO stage.
 
-Release 1.3, the `clk` tree rebuilt in the tree step (LVT below the taps,
-each level sized to its target, the trunk rule at the routed width), is
-being built: its flow is on main from commit 5274854 and its release run
-has not ended, so nothing of it is signed off yet. The figures and the
-table below are release 1.2's, whose layout comes from the flow of commit
-14d300d; main's flow no longer rebuilds it. The trials that chose the new
-tree are in `runs/route5_clock_tree.rst`.
+Release 1.3, the `clk` tree rebuilt in the tree step, is **not signed off
+yet**. Its flow is on main from commit 5274854: LVT below the taps, each
+level sized to its target by the tree step, the trunk rule at the width
+that the router builds, and an ECO stage that swaps no clock cell. Its
+release run (rel13, `runs/release_1.3.rst`), `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of 5274854 from an empty
+`build/`, had built and routed the flow's layout and was in the ECO
+stage's routing when this commit was made, so its sign-off, views and
+power have not run. What it gave so far:
+
+| target | limit | measured on rel13 | source | state |
+| --- | --- | --- | --- | --- |
+| `clk` insertion at SS, flow's routed layout (no ECO) | 335 ps aim, 350 ps cap | 287.7 ps (FF 205.0 ps); release 1.2's tree alone 296.0 ps | `make clock-report` of commit 9edcd2e | met |
+| `clk` skew at SS, flow's routed layout, no clock cell swapped | 80 ps | 65.3 ps (FF 50.4 ps); release 1.2's tree alone 90.5 ps | the same | met |
+| `hclk` insertion and skew at SS (FF) | 350 ps and 80 ps | 112.0 and 10.4 ps (71.6 and 8.6 ps) | the same | met |
+| one flavour at each tree level | every level | 8 levels, each one flavour (SLVT root, H and taps; LVT parts, leaves, SRAM buffers) | the same | met |
+| spread of the 16 taps' routed delays at SS | 10 ps | 28.5 ps (31.2 ps, one load, to 59.7 ps) | the same | **missed**, in `signoff/pending` |
+| trunk built at the rule's width | every routed segment | 113 of 113 segments | the same | met |
+| `clk` tree and clock gate leakage at SS | a third of release 1.2's 226.0 uW | 51.1 uW (43.55 tree, 7.54 gates), 23% | `make leakage-report` on the flow's layout | met |
+| standard-cell leakage at SS after the recovery | under release 1.2's 472.1 uW | 295.1 uW by the ECO stage's own sum; the leakage report on the ECO layout has not run | ECO stage log | not judged |
+| setup at SS and hold at FF after the ECO swaps | 0 and the ECO's 5 ps margin | +5.60 ps and +8.44 ps on the ECO's own extraction; sign-off not run | ECO stage log | not judged |
+| slew, SS | Liberty limit, 320 ps | 9 pins over it, worst 413.5 ps at a `u_line_buffer/read_line` SI pin, on the flow's and the ECO's extraction | ECO stage log | **missed**, in `signoff/pending` |
 
 Release 1.2 keeps route4's routed layout and wires, and its ECO stage
 recovers leakage (`flow/eco_recover.tcl`, `doc/plan.rst`, Leakage): it
@@ -109,23 +125,30 @@ the ECO cleared it, so the select registers were not duplicated.
 
 ### Open items that the table does not show
 
-* Half of the leakage left is the `clk` tree's: its SLVT buffers and clock
-  gates hold 226 of the 472 uW at SS. The recovery leaves the tree as it is
-  (`doc/plan.rst`, Leakage), since an LVT or RVT tree is a change to the
-  tree step, which reruns the tree, global routing and routing.
-* The ECO stage trims the `clk` skew after routing. The routed tree came to
-  90.5 ps, and 22 swaps of tree cells on the earliest branches from SLVT to
-  LVT brought it to 67.8 ps (`flow/eco_clock.tcl`). The tree itself still
-  gives 90.5 ps, so the flow needs the ECO stage to meet the skew limit. The
-  balance, and the taps balanced by load (taps 3_3 and 3_1 drive 14 loads
-  each but take 55.7 and 36.3 ps), belong in the tree step
-  (`flow/cts_tree.tcl`), but moving them there reruns the tree, global
-  routing and routing, so they were left.
-* Hold at FF is met by 2.4 ps on route4_eco3, at a scan hop into
-  `u_line_buffer/g_hold`, under the ECO's own 5 ps margin. The ECO adds
-  hold cells only where hold is under 0 ps after its swaps, and the RVT
-  launch flops and logic took release 1.1's worst hold miss (-15.25 ps
-  before its hold cells) to +2.44 ps, so no hold cell was added.
+* Main's flow builds release 1.3's tree, so `make signoff` on main no
+  longer rebuilds release 1.2's layout; commit 14d300d does. Release 1.2's
+  tree held 226 of its 472 uW at SS and met the skew limit only through the
+  ECO stage's 22 clock cell swaps (90.5 ps routed alone).
+* The taps of release 1.3's tree hold 1 to 21 parts each, and their routed
+  delays spread over 28.5 ps against the 10 ps aim. Three ways were tried
+  (`runs/route5_clock_tree.rst`): sizing each tap to its level's target
+  (two taps could take a smaller buffer within the 45 ps slew limit),
+  moving parts to even the taps' loads (the middle taps' nets then took up
+  to 53 ps of wire at global routing, and the skew reached 105.9 ps), and a
+  delay buffer in front of early parts (insertion 318 to 323 ps at
+  placement). What limits it is the tap nets' load and routed wire: a tap
+  with one load takes 31.2 ps, and `clktree_tap_2_2`, in the middle of the
+  core, 59.7 ps with 7 loads.
+* Nine pins of release 1.3's flow layout are over the slew limit at SS
+  (worst 413.5 ps against 320 ps, nets driven by `u_line_buffer` scan
+  flops' QN). The ECO stage's swaps cannot mend them and its buffer repair
+  mends setup and hold only, so they stay until a slew repair joins the ECO
+  or global routing's repair keeps more margin on those nets.
+* Hold at FF on release 1.2 is met by 2.4 ps, at a scan hop into
+  `u_line_buffer/g_hold`, under the ECO's own 5 ps margin. The ECO now
+  counts hold under its margin as a violation, and on rel13 the recovery's
+  RVT cells took hold at FF from +0.84 to +8.44 ps, so no hold cell was
+  needed there.
 * The recovery moves a cell to RVT only where every setup path stays above
   10 ps. 4,957 cells were refused and 2,516 had under 35 ps, mostly in the
   staging file, the return network and the L1 request path. The rounds
@@ -137,18 +160,14 @@ the ECO cleared it, so the select registers were not duplicated.
   1.1's layout (`mk/flow.mk`).
 * The ECO's routing stopped in release 1.1 on cut wire pieces that route4's
   router left on scan pins (`runs/eco_route_cuts.rst`). `flow/eco_route.tcl`
-  now joins them before routing and routes once. The fix ran on a rebuilt
-  copy of release 1.1's pre-route database up to half of the router's first
-  round only, and route4_eco3 did not route.
+  joins them before routing and routes once. On rel13 the ECO stage had no
+  net to route, but its routing session ran: it joined 6 wire pieces over
+  the pins of 6 nets, and its router's first round over the whole layout
+  left 3 violations. That route had not ended when this commit was made,
+  and the ECO stage has not yet run twice from one routed database.
 * The Liberty views carry the block's leakage at their corner, standard
   cells and macros together, from the leakage report's Liberty means, and
   the SRAMs' part comes from their typical-only views at both corners.
-* The trunk rule is made at twice the width by the tree step
-  (`flow/cts_tree.tcl`, whose comment still says that the router builds the
-  wide wire) and narrowed before detailed routing by `flow/route_trunk.tcl`.
-  The rule belongs in the tree step at the default width, but that moves
-  the tree's and global routing's keys and reruns them, so the fix sits in
-  the routing stage until the next run from the tree.
 * The leakage report takes each cell's Liberty mean over its states. The
   sign-off's power check reads the leakage on the bench's workload instead
   (0.82 mW at TT with the macros on route4_eco3, 0.88 mW on release 1.1).
