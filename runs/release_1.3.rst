@@ -130,17 +130,15 @@ repairs setup and hold only, so it changed nothing and left no net to route::
 The routing session then ran: the cut wire piece join of
 ``flow/eco_route.tcl`` found and joined six pieces, and the router went
 over the whole design. Its first round took 12.6 minutes and left 3
-violations; the second round was at 40% after 4.8 minutes when this record
-was written (00:10), with no DRT-1231 in the log::
+violations, and its second round cleared them, in 26.6 minutes in all, with
+no DRT-1231 in the log and no second attempt::
 
     [INFO DRT-0199]   Number of violations = 3.
-    [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 40% with 3 violations.
+    [INFO DRT-0199]   Number of violations = 0.
 
-The router had no net to reroute, so the three violations lie where the
-joined pieces meet the existing wires or where the router's check of the
-untouched layout differs from the main route's last round; which of the two
-was not read before the stop.
+This is the first whole ECO route through the join. The ECO stage was not
+run a second time from the same routed database, so its repeatability is
+not shown.
 
 Sign-off
 --------

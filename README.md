@@ -38,9 +38,9 @@ level sized to its target by the tree step, the trunk rule at the width
 that the router builds, and an ECO stage that swaps no clock cell. Its
 release run (rel13, `runs/release_1.3.rst`), `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone of 5274854 from an empty
-`build/`, had built and routed the flow's layout and was in the ECO
-stage's routing when this commit was made, so its sign-off, views and
-power have not run. What it gave so far:
+`build/`, had built and routed the flow's layout and finished the ECO
+stage when this commit was made, and its sign-off, views and power had not
+run. What it gave so far:
 
 | target | limit | measured on rel13 | source | state |
 | --- | --- | --- | --- | --- |
@@ -162,9 +162,10 @@ the ECO cleared it, so the select registers were not duplicated.
   router left on scan pins (`runs/eco_route_cuts.rst`). `flow/eco_route.tcl`
   joins them before routing and routes once. On rel13 the ECO stage had no
   net to route, but its routing session ran: it joined 6 wire pieces over
-  the pins of 6 nets, and its router's first round over the whole layout
-  left 3 violations. That route had not ended when this commit was made,
-  and the ECO stage has not yet run twice from one routed database.
+  the pins of 6 nets, and its router went over the whole layout in two
+  rounds (3 violations, then 0) in 26.6 minutes, with no DRT-1231 and no
+  second attempt. The ECO stage has not yet run twice from one routed
+  database.
 * The Liberty views carry the block's leakage at their corner, standard
   cells and macros together, from the leakage report's Liberty means, and
   the SRAMs' part comes from their typical-only views at both corners.
