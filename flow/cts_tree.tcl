@@ -184,19 +184,6 @@ foreach quadrant_column {0 1} {
   }
 }
 
-# Find the tap nearest to a point
-proc tree_nearest_tap {x y} {
-  upvar taps taps
-  set best ""
-  dict for {key entry} $taps {
-    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $key $distance]
-    }
-  }
-  return [lindex $best 0]
-}
-
 # Build each part below its tap
 # Each part gets its own clock gate, a clone of its gate, or for free
 # registers a buffer of about the gate's delay, so that every register sits
@@ -266,8 +253,15 @@ dict for {name pins} $macro_pins {
   set pin_x [expr {$sum_x / [llength $pins]}]
   set pin_y [expr {$sum_y / [llength $pins]}]
   set outward [expr {[$inst getOrient] eq "MY" ? 1.5 : -1.5}]
-  set tap_net [lindex [dict get $taps [tree_nearest_tap $pin_x $pin_y]] 0]
-  set macro_net [tree_buffer $sram_master "clktree_macro_$macro_index" $tap_net \
+  set best ""
+  dict for {tap entry} $taps {
+    lassign $entry tap_net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $tap_net]
+    }
+  }
+  set macro_net [tree_buffer $sram_master "clktree_macro_$macro_index" [lindex $best 1] \
     [expr {$pin_x + $outward * $dbu}] $pin_y]
   foreach iterm $pins {
     $iterm connect $macro_net

@@ -156,46 +156,37 @@ expect_fail no_fast_lvt clock_report clock_report FLOW_CONFIG="$work/no_fast_lvt
 printf 'include %s\nexport FAST_LIB_FILES =\n' "$root/flow/config.mk" > "$work/no_fast_libraries.mk"
 expect_fail no_fast_libraries clock_report clock_report FLOW_CONFIG="$work/no_fast_libraries.mk"
 
+# Swap one clk tree cell for another master and expect an item to fail
+# $1 case, $2 instance, $3 Tcl that gives the new master's name from $name,
+# $4 item
+swap_case() {
+  echo "report_bad: building $1"
+  if make_case "$1" "
+set inst [\$block findInst $2]
+if {\$inst eq \"NULL\"} {
+  error \"no $2\"
+}
+set name [[\$inst getMaster] getName]
+set other [[ord::get_db] findMaster $3]
+if {\$other eq \"NULL\" || ![\$inst swapMaster \$other]} {
+  error \"cannot swap \$name\"
+}
+puts \"$1: $2 from \$name to [\$other getName]\"
+"; then
+    expect_fail "$1" clock_report "$4" REPORT_ODB="$work/$1.odb"
+  else
+    echo "report_bad: $1 FAILED, cannot build it"
+    failed=$((failed + 1))
+  fi
+}
+
 # Swap one leaf buffer to another flavour
-echo "report_bad: building leaf_flavour"
-if make_case leaf_flavour '
-set inst [$block findInst clktree_leaf_0]
-if {$inst eq "NULL"} {
-  error "no clktree_leaf_0"
-}
-set name [[$inst getMaster] getName]
-set suffix [expr {[string match *_SL $name] ? "_ASAP7_75t_L" : "_ASAP7_75t_SL"}]
-set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $name $suffix]]
-if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
-  error "cannot swap $name"
-}
-puts "leaf_flavour: clktree_leaf_0 from $name to [$twin getName]"
-'; then
-  expect_fail leaf_flavour clock_report clk_level_flavour REPORT_ODB="$work/leaf_flavour.odb"
-else
-  echo "report_bad: leaf_flavour FAILED, cannot build it"
-  failed=$((failed + 1))
-fi
+swap_case leaf_flavour clktree_leaf_0 \
+  '[regsub {_ASAP7_75t_[A-Z]+$} $name [expr {[string match *_SL $name] ? "_ASAP7_75t_L" : "_ASAP7_75t_SL"}]]' \
+  clk_level_flavour
 
 # Swap one tap buffer for a BUFx2 of its flavour
-echo "report_bad: building weak_tap"
-if make_case weak_tap '
-set inst [$block findInst clktree_tap_1_1]
-if {$inst eq "NULL"} {
-  error "no clktree_tap_1_1"
-}
-set name [[$inst getMaster] getName]
-set weak [[ord::get_db] findMaster [regsub {^[^_]+} $name BUFx2]]
-if {$weak eq "NULL" || ![$inst swapMaster $weak]} {
-  error "cannot swap $name"
-}
-puts "weak_tap: clktree_tap_1_1 from $name to [$weak getName]"
-'; then
-  expect_fail weak_tap clock_report clk_tap_spread REPORT_ODB="$work/weak_tap.odb"
-else
-  echo "report_bad: weak_tap FAILED, cannot build it"
-  failed=$((failed + 1))
-fi
+swap_case weak_tap clktree_tap_1_1 '[regsub {^[^_]+} $name BUFx2]' clk_tap_spread
 
 # Double the trunk rule's width after routing on one layer
 # Segments routed with the rule take its new width, so the layer is one
