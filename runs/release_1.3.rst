@@ -143,8 +143,52 @@ not shown.
 Sign-off
 --------
 
-The release run had not reached ``signoff run`` when this record was
-written, so no sign-off figure, view, power figure, scan shift or four-state
-run of release 1.3 exists yet. The leakage and clock reports on the ECO
-layout did not run either. Run by run, what stands is the flow's layout
-above and the ECO stage's own figures.
+``signoff run --release`` on the ECO layout started at 00:33 and ended at
+01:05 on 8 threads::
+
+    FAIL  electrical   11 of 13 items passed, 372 s
+            fail slew/func/SS: 9 pins over; worst u_line_buffer/read_line[443]$_DFF_P_/SI 0.4135 ns (at most 0.32), u_line_buffer/response_data[206]$_DFF_P_/SI 0.4098 ns (at most 0.32)
+            fail slew/shift/SS: 9 pins over; worst u_line_buffer/read_line[443]$_DFF_P_/SI 0.4135 ns (at most 0.32), u_line_buffer/response_data[206]$_DFF_P_/SI 0.4098 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 379 s
+    PASS  clocks       16 of 16 items passed, 1903 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=47.696 period_ns=1 setup_slack_ns=0.005598 hold_slack_ns=0.008643 ...
+    SIGNOFF FAIL sabah_lsu (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, LVS, DRC, routing, IR drop and power among them.
+The project's reports of commit 9edcd2e on the ECO layout and its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO layout (release 1.3)
+     - release 1.2
+   * - ``clk`` insertion and skew at SS
+     - 222.5 to 287.5 ps, skew 65.0 ps
+     - 227.9 to 295.5 ps, skew 67.6 ps
+   * - the same at FF
+     - 204.9 ps, skew 50.3 ps
+     - not measured
+   * - ``hclk`` insertion and skew at SS (FF)
+     - 111.8 and 10.5 ps (71.5 and 8.5 ps)
+     - 100.5 and 11.4 ps
+   * - taps' routed delays at SS
+     - 31.2 to 59.7 ps, spread 28.5 ps (FAIL)
+     - not measured
+   * - ``clk`` tree and clock gates, leakage at SS and TT
+     - 51.1 and 6.4 uW
+     - 226.0 uW at SS
+   * - standard-cell leakage at SS and TT
+     - 295.2 and 28.8 uW
+     - 472.1 and 59.7 uW
+   * - SLVT share
+     - 122 of 68,238 cells, 0.18%
+     - 835 of 68,045, 1.23%
+
+``make signoff`` went on to the project's scripts after ``signoff run``;
+its scan shift and four-state runs had not ended when this record was
+written. ``make report-bad`` of commit d0c9ccb on the flow's layout passed
+18 of 19 cases: ``weak_tap`` cannot prove its item while ``clk_tap_spread``
+fails on the good run. The layout picture of the ECO layout is
+``runs/rel13_eco.png``.

@@ -113,4 +113,4 @@ cts5_moves,2026-12-22 19:48,8,tree step and global routing with t9's tree at a 5
 cts5_delay,2026-12-22 20:23,8,tree step with t12's tree: clk 323.2 and 62.6 ps at placement; stopped in global routing,,,,,,,,,route5_clock_tree.rst
 route5_lvt,2026-12-22 20:45,8,rebuild of 14d300d whose tree step read a working copy with LVT below the taps (t2's tree with SLVT taps and no sizing); routed and final reports; clk 287.2 and 75.2 ps routed; stopped in the ECO stage,5.33,0,,0,0,32277,,,route5_clock_tree.rst
 ci_9edcd2e,2026-12-22 22:06,8,.ci/run in a clean clone of 9edcd2e with an empty HOME at nice 10 beside the release run: 6 of 6 steps in 22 minutes,,,,,,,,,release_1.3.rst
-rel13,2026-12-23 00:10,8,make signoff --release in a clean clone of 5274854 on an empty build/: flow layout routed with 0 violations; clk 287.7 and 65.3 ps at SS (FF 205.0 and 50.4); taps spread 28.5 ps; ECO: 60067 cells to RVT and setup +5.60 and hold +8.44 ps on its extraction with 9 slew violations; ECO route 0 violations in two rounds (6 cut pieces joined); sign-off not run at the stop,5.60,0,8.44,,,32277,54.3,68238,release_1.3.rst
+rel13,2026-12-23 01:05,8,make signoff --release in a clean clone of 5274854 on an empty build/: flow layout routed with 0 violations; clk 287.7 and 65.3 ps at SS (FF 205.0 and 50.4) on the flow layout and 287.5 and 65.0 on the ECO layout; taps spread 28.5 ps; ECO: 60067 cells to RVT and a route of 6 joined pieces to 0 violations; SIGNOFF FAIL with 28 passed and electrical failed on 9 slew pins; power 47.696 mW; leakage 295.2 uW at SS,5.60,0,8.64,,0,32277,54.3,68238,release_1.3.rst

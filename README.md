@@ -21,8 +21,8 @@ picture with counts, the `clk` tree by level and the routed layout are in
 `runs/` (`route4_placement.png`, `route4_clock_tree.png`, `route4.png`,
 `route4_eco2.png` for release 1.1's ECO layout, and `route4_eco3.png` and
 `route4_eco3_flavour.png`, the cells by threshold flavour, for the leakage
-recovery, and `rel13_clock_tree.png`, release 1.3's `clk` tree by level and
-flavour).
+recovery, and `rel13_clock_tree.png` and `rel13_eco.png`, release 1.3's `clk` tree by
+level and flavour and its routed ECO layout).
 
 ## Status
 
@@ -32,28 +32,40 @@ sign-off, and is **signed off**. The current release is release 1.2, the
 leakage recovery (commit 98b7fe3, `doc/release_1.2.rst`); release 1.1 (commit deb76c0,
 `doc/release_1.1.rst`) was route4's layout after its second ECO stage.
 
-Release 1.3, the `clk` tree rebuilt in the tree step, is **not signed off
-yet**. Its flow is on main from commit 5274854: LVT below the taps, each
-level sized to its target by the tree step, the trunk rule at the width
-that the router builds, and an ECO stage that swaps no clock cell. Its
-release run (rel13, `runs/release_1.3.rst`), `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of 5274854 from an empty
-`build/`, had built and routed the flow's layout and finished the ECO
-stage when this commit was made, and its sign-off, views and power had not
-run. What it gave so far:
+Release 1.3, the `clk` tree rebuilt in the tree step, is **not signed off**.
+Its flow is on main from commit 5274854: LVT below the taps, each level
+sized to its target by the tree step, the trunk rule at the width that the
+router builds, and an ECO stage that swaps no clock cell. Its release run
+(rel13, `runs/release_1.3.rst`), `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of 5274854 from an empty `build/`, ended `SIGNOFF FAIL` with 28
+checks passed and one failed: `electrical`, on nine pins over the slew
+limit. The project's scan shift and four-state runs, the views and the
+integration guide's figures of release 1.3 had not run when this commit was
+made. The reports below are those of commit 9edcd2e, run on the same run's
+layouts.
 
-| target | limit | measured on rel13 | source | state |
-| --- | --- | --- | --- | --- |
-| `clk` insertion at SS, flow's routed layout (no ECO) | 335 ps aim, 350 ps cap | 287.7 ps (FF 205.0 ps); release 1.2's tree alone 296.0 ps | `make clock-report` of commit 9edcd2e | met |
-| `clk` skew at SS, flow's routed layout, no clock cell swapped | 80 ps | 65.3 ps (FF 50.4 ps); release 1.2's tree alone 90.5 ps | the same | met |
-| `hclk` insertion and skew at SS (FF) | 350 ps and 80 ps | 112.0 and 10.4 ps (71.6 and 8.6 ps) | the same | met |
-| one flavour at each tree level | every level | 8 levels, each one flavour (SLVT root, H and taps; LVT parts, leaves, SRAM buffers) | the same | met |
-| spread of the 16 taps' routed delays at SS | 10 ps | 28.5 ps (31.2 ps, one load, to 59.7 ps) | the same | **missed**, in `signoff/pending` |
-| trunk built at the rule's width | every routed segment | 113 of 113 segments | the same | met |
-| `clk` tree and clock gate leakage at SS | a third of release 1.2's 226.0 uW | 51.1 uW (43.55 tree, 7.54 gates), 23% | `make leakage-report` on the flow's layout | met |
-| standard-cell leakage at SS after the recovery | under release 1.2's 472.1 uW | 295.1 uW by the ECO stage's own sum; the leakage report on the ECO layout has not run | ECO stage log | not judged |
-| setup at SS and hold at FF after the ECO swaps | 0 and the ECO's 5 ps margin | +5.60 ps and +8.44 ps on the ECO's own extraction; sign-off not run | ECO stage log | not judged |
-| slew, SS | Liberty limit, 320 ps | 9 pins over it, worst 413.5 ps at a `u_line_buffer/read_line` SI pin, on the flow's and the ECO's extraction | ECO stage log | **missed**, in `signoff/pending` |
+| target | limit | release 1.3 (run rel13) | release 1.2 | source | state |
+| --- | --- | --- | --- | --- | --- |
+| `clk` insertion at SS, flow's layout (no ECO) | 335 ps aim, 350 ps cap | 287.7 ps (FF 205.0 ps) | 296.0 ps | `make clock-report` | met |
+| `clk` insertion at SS, ECO layout | 335 ps | 287.5 ps (FF 204.9 ps) | 295.5 ps | `make clock-report` | met |
+| `clk` skew at SS, flow's layout, no clock cell swapped | 80 ps | 65.3 ps (FF 50.4 ps) | 90.5 ps | `make clock-report` | met |
+| `clk` skew at SS, ECO layout | 80 ps | 65.0 ps (FF 50.3 ps) | 67.6 ps after 22 clock cell swaps | `make clock-report` | met |
+| `hclk` insertion and skew at SS (FF), ECO layout | 350 and 80 ps | 111.8 and 10.5 ps (71.5 and 8.5 ps) | 100.5 and 11.4 ps | `make clock-report` | met |
+| one flavour at each tree level | every level | 8 levels, each one flavour | mixed by the swaps | `make clock-report` | met |
+| spread of the 16 taps' routed delays at SS | 10 ps | 28.5 ps (31.2 ps, one load, to 59.7 ps) | not measured | `make clock-report` | **missed**, in `signoff/pending` |
+| trunk built at the rule's width | every routed segment | 113 of 113 segments | narrowed by a routing hook | `make clock-report` | met |
+| clock pin slew at TT | 60 ps | passes (`clocks` 16 of 16) | 48.8 ps | `signoff run` | met |
+| `clk` tree and clock gate leakage at SS | a third of release 1.2's | 51.1 uW (43.55 tree, 7.54 gates), 23% | 226.0 uW | `make leakage-report`, ECO layout | met |
+| standard-cell leakage at SS and TT | under release 1.2's at SS | 295.2 and 28.8 uW | 472.1 and 59.7 uW | `make leakage-report`, ECO layout | met |
+| power on the workload at TT | at most release 1.2's | 47.70 mW | 48.06 mW | `signoff run` | met |
+| setup at SS, hold at FF | 0 ps, and the ECO's 5 ps margin | +5.6 ps and +8.6 ps | +10.1 and +2.4 ps | `signoff run` | met |
+| slew, SS, func and shift | Liberty limit, 320 ps | 9 pins over it, worst 413.5 ps at `u_line_buffer/read_line[443]` SI | none over | `signoff run` | **missed**, in `signoff/pending` |
+| SLVT share | 35% | 122 of 68,238 cells (0.18%) | 835 (1.23%) | `make layout-report` | met |
+| staging fence, utilization | locked box, 70% | 9,900 of 9,900 cells inside; 54.3% | the same box | `make layout-report` | met |
+| DRC, LVS, routing, IR drop, every other `signoff run` check | sign-off | passed: 28 of 29 checks, `record` 19 of 19 | passed | `signoff run` | met |
+
+`clock_power_mw` is not among the sign-off figures of this run, and release
+1.2's was never recorded, so the clock power is not compared.
 
 Release 1.2 keeps route4's routed layout and wires, and its ECO stage
 recovers leakage (`flow/eco_recover.tcl`, `doc/plan.rst`, Leakage): it
@@ -139,11 +151,13 @@ the ECO cleared it, so the select registers were not duplicated.
   placement). What limits it is the tap nets' load and routed wire: a tap
   with one load takes 31.2 ps, and `clktree_tap_2_2`, in the middle of the
   core, 59.7 ps with 7 loads.
-* Nine pins of release 1.3's flow layout are over the slew limit at SS
-  (worst 413.5 ps against 320 ps, nets driven by `u_line_buffer` scan
-  flops' QN). The ECO stage's swaps cannot mend them and its buffer repair
-  mends setup and hold only, so they stay until a slew repair joins the ECO
-  or global routing's repair keeps more margin on those nets.
+* Nine pins of release 1.3's layout are over the slew limit at SS in func
+  and shift (worst 413.5 ps against 320 ps, nets driven by `u_line_buffer`
+  scan flops' QN), which fails sign-off's `electrical` check. The ECO stage's
+  swaps cannot mend them and its buffer repair mends setup and hold only,
+  yet a slew miss still asks for that repair, whose routing then ran
+  26.6 minutes with no net to route. The fix belongs in a slew repair in the
+  ECO, or in more margin on those nets in global routing's repair.
 * Hold at FF on release 1.2 is met by 2.4 ps, at a scan hop into
   `u_line_buffer/g_hold`, under the ECO's own 5 ps margin. The ECO now
   counts hold under its margin as a violation, and on rel13 the recovery's
