@@ -186,9 +186,12 @@ The project's reports of commit 9edcd2e on the ECO layout and its SPEF:
      - 122 of 68,238 cells, 0.18%
      - 835 of 68,045, 1.23%
 
-``make signoff`` went on to the project's scripts after ``signoff run``;
-its scan shift and four-state runs had not ended when this record was
-written. ``make report-bad`` of commit d0c9ccb on the flow's layout passed
+``make signoff`` then ran the project's scripts of commit 5274854 and ended
+at 01:12 with 5 of 6 steps passed (``signoff run`` the one failed): the clock
+report (SS items only at that commit: 287.5 ps, 65.0 ps), the layout report
+(7 of 7), the leakage report at SS and TT (4 of 4 each), the scan shift (16
+chains, 10,315 flops shift intact on the final netlist, 378 s) and the
+four-state run (no control output unknown, 24 s). ``make report-bad`` of commit d0c9ccb on the flow's layout passed
 18 of 19 cases: ``weak_tap`` cannot prove its item while ``clk_tap_spread``
 fails on the good run. The layout picture of the ECO layout is
 ``runs/rel13_eco.png``.

@@ -39,8 +39,9 @@ router builds, and an ECO stage that swaps no clock cell. Its release run
 (rel13, `runs/release_1.3.rst`), `make signoff SIGNOFF_FLAGS=--release` in a
 clean clone of 5274854 from an empty `build/`, ended `SIGNOFF FAIL` with 28
 checks passed and one failed: `electrical`, on nine pins over the slew
-limit. The project's scan shift and four-state runs, the views and the
-integration guide's figures of release 1.3 had not run when this commit was
+limit. Its own project scripts then passed: clock report, layout report,
+leakage report, scan shift (16 chains, 10,315 flops) and four-state. The
+views and the integration guide's figures of release 1.3 have not been
 made. The reports below are those of commit 9edcd2e, run on the same run's
 layouts.
 
