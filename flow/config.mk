@@ -181,7 +181,7 @@ export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)
 # The ECO stage swaps cells for masters of the same footprint on the routed
 # design's extracted parasitics, which keeps every wire. Where violations
 # remain and ECO_BUFFERS is 1, it then repairs setup and hold with buffers,
-# legalizes the new cells inside the staging fence and routes the touched
+# splits the nets over a slew or capacitance limit, legalizes the new cells inside the staging fence and routes the touched
 # nets again. Hold under ECO_HOLD_MARGIN counts as a violation. The margin
 # leaves room for the 4 to 6 ps that hold inside a block read worse in flat
 # timing at a top (doc/plan.rst, Clock trees).
@@ -215,5 +215,12 @@ export ECO_RECOVER_SETUP_MARGIN = 10
 # Route4's hold misses are scan hops and SRAM address pins, where no swap
 # pays: they need delay cells (runs/route4.rst).
 export ECO_BUFFERS = 1
+# Split the nets over a slew or capacitance limit with one buffer half-way
+# (eco_split_nets in flow/eco_lib.tcl). Release 1.3's first run left nine
+# pins at SS over the limit on wires of 92 to 98 um (runs/release_1.3.rst).
+# A net shorter than ECO_SPLIT_SPAN_MIN (um) is driven too weakly rather than
+# too far, and is left for the report.
+export ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_SPLIT_SPAN_MIN = 20
 # The last round of the ECO's detailed routing
 export ECO_ROUTE_END_ITERATION = 20

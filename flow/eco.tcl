@@ -1,4 +1,4 @@
-# Timing ECO with buffers on the swapped design
+# Timing and slew ECO with buffers on the swapped design
 
 # Start from the swapped design
 # eco_swap.tcl hands its violations to this repair only with ECO_BUFFERS set
@@ -30,11 +30,12 @@ source [file join [file dirname $::env(FENCE_TCL)] route_prepare.tcl]
 global_route -start_incremental
 
 # Keep the delay cells for hold repair
-# Slew is not repaired here. With the SPEF read, the repair sees the nets
-# that it adds without wires: it drove 46 um wires with BUFx2 and took HB1xp67
-# as a wire buffer, which left slews of 0.8 to 1.0 ns once routed, and a
-# placement estimate under the SPEF stops it with EST-0104
-# (runs/route3_eco.rst).
+# The flow's slew repair does not run here. With the SPEF read, the repair
+# sees the nets that it adds without wires: it drove 46 um wires with BUFx2
+# and took HB1xp67 as a wire buffer, which left slews of 0.8 to 1.0 ns once
+# routed, and a placement estimate under the SPEF stops it with EST-0104
+# (runs/route3_eco.rst). The nets over a limit are split by eco_split_nets
+# (flow/eco_lib.tcl) instead, with one named buffer half-way along.
 set delay_cells [get_lib_cells HB*]
 set_dont_use $delay_cells
 
@@ -42,6 +43,13 @@ set_dont_use $delay_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Split the nets over a slew or capacitance limit
+set report $::env(REPORTS_DIR)/eco_split.rpt
+set stream [open $report w]
+set split [eco_split_nets $::env(ECO_SPLIT_BUFFER) $stream]
+close $stream
+puts "ECO: $split nets split, every net over a limit is listed in $report"
 
 eco_report repaired
 source [file join [file dirname $::env(FENCE_TCL)] place_legalize.tcl]

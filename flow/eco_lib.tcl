@@ -365,3 +365,89 @@ proc eco_swap_paths { step stream } {
   }
   return $swapped
 }
+
+# Split the long wires of the nets over a slew or capacitance limit
+# On the routed layout of the release run rel13 the nets over the slew limit
+# at SS were long wires, and their slew came from the wire: u_rotate/net11286
+# left its BUFx10 at 40.8 ps and reached its three loads 92 um away at
+# 328 ps, and the same BUFx10 in SLVT still gave 323 ps. The scan hops from
+# u_line_buffer's SDFHx1 over 98 um gave 330 to 340 ps, and 405 to 413 ps
+# once the recovery had moved those flops to RVT. A stronger driver does not
+# shorten the wire, so a buffer goes half-way from the driver to the loads
+# that lie more than half the net's span away, and drives those loads. Each
+# cell then drives half the wire. The buffer's nets have no parasitics until
+# the extraction at the end of the stage, so the figures before it are
+# estimates. Nets with a port, and nets that span less than
+# ECO_SPLIT_SPAN_MIN (um), are listed and left. Returns the number of
+# buffers added.
+proc eco_split_nets { buffer stream } {
+  set cell [get_lib_cells -quiet */$buffer]
+  if { $cell eq "" } {
+    error "the split buffer $buffer is not in the loaded libraries"
+  }
+  set nets {}
+  foreach name [dict keys [eco_recover_limits]] {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      error "the split cannot find the pin $name of a limit report"
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  puts $stream [format "%-40s %-28s %5s %8s %5s  %s" net driver loads span_um far result]
+  dict for {name net} $nets {
+    if { [llength [[sta::sta_to_db_net $net] getBTerms]] > 0 } {
+      puts $stream [format "%-40s %-28s %5s %8s %5s  %s" $name - - - - "left: a port is on the net"]
+      continue
+    }
+    set driver ""
+    set places {}
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [[$iterm getInst] getBBox]
+      set place [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $units }]]
+      if { [$pin is_driver] } {
+        set driver $pin
+        set origin $place
+      } else {
+        dict set places $pin $place
+      }
+    }
+    if { $driver eq "" || [dict size $places] == 0 } {
+      puts $stream [format "%-40s %-28s %5d %8s %5s  %s" $name - [dict size $places] - - "left: no driver or no load"]
+      continue
+    }
+    lassign $origin x0 y0
+    set span 0.0
+    dict for {pin place} $places {
+      lassign $place x y
+      set span [expr { max($span, abs($x - $x0) + abs($y - $y0)) }]
+    }
+    if { $span < $::env(ECO_SPLIT_SPAN_MIN) } {
+      puts $stream [format "%-40s %-28s %5d %8.1f %5s  %s" $name [get_full_name [get_cells -of_objects $driver]] \
+        [dict size $places] $span - "left: span under ECO_SPLIT_SPAN_MIN"]
+      continue
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    dict for {pin place} $places {
+      lassign $place x y
+      if { abs($x - $x0) + abs($y - $y0) > $span / 2.0 } {
+        lappend far $pin
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+    }
+    set x [expr { ($x0 + $sum_x / [llength $far]) / 2.0 }]
+    set y [expr { ($y0 + $sum_y / [llength $far]) / 2.0 }]
+    insert_buffer -buffer_cell $cell -load_pins $far -location [list $x $y] \
+      -buffer_name eco_split_ -net_name eco_split_net_
+    incr added
+    puts $stream [format "%-40s %-28s %5d %8.1f %5d  %s" $name [get_full_name [get_cells -of_objects $driver]] \
+      [dict size $places] $span [llength $far] [format "buffer at %.2f %.2f" $x $y]]
+  }
+  return $added
+}
