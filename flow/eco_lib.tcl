@@ -381,7 +381,8 @@ proc eco_swap_paths { step stream } {
 # ECO_SPLIT_SPAN_MIN (um), are listed and left. Returns the number of
 # buffers added.
 proc eco_split_nets { buffer stream } {
-  set cell [get_lib_cells -quiet */$buffer]
+  # Each corner has its own library, so take the first cell of the name
+  set cell [lindex [get_lib_cells -quiet */$buffer] 0]
   if { $cell eq "" } {
     error "the split buffer $buffer is not in the loaded libraries"
   }
