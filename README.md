@@ -53,14 +53,14 @@ layouts.
 | `clk` skew at SS, ECO layout | 80 ps | 65.0 ps (FF 50.3 ps) | 67.6 ps after 22 clock cell swaps | `make clock-report` | met |
 | `hclk` insertion and skew at SS (FF), ECO layout | 350 and 80 ps | 111.8 and 10.5 ps (71.5 and 8.5 ps) | 100.5 and 11.4 ps | `make clock-report` | met |
 | one flavour at each tree level | every level | 8 levels, each one flavour | mixed by the swaps | `make clock-report` | met |
-| spread of the 16 taps' routed delays at SS | 10 ps | 28.5 ps (31.2 ps, one load, to 59.7 ps) | not measured | `make clock-report` | **missed**, in `signoff/pending` |
+| spread of the 16 taps' routed delays at SS | 10 ps | 28.5 ps (31.2 ps, one load, to 59.7 ps) | not measured | `make clock-report` | **missed**, the clock report's `clk_tap_spread` fails |
 | trunk built at the rule's width | every routed segment | 113 of 113 segments | narrowed by a routing hook | `make clock-report` | met |
 | clock pin slew at TT | 60 ps | passes (`clocks` 16 of 16) | 48.8 ps | `signoff run` | met |
 | `clk` tree and clock gate leakage at SS | a third of release 1.2's | 51.1 uW (43.55 tree, 7.54 gates), 23% | 226.0 uW | `make leakage-report`, ECO layout | met |
 | standard-cell leakage at SS and TT | under release 1.2's at SS | 295.2 and 28.8 uW | 472.1 and 59.7 uW | `make leakage-report`, ECO layout | met |
 | power on the workload at TT | at most release 1.2's | 47.70 mW | 48.06 mW | `signoff run` | met |
 | setup at SS, hold at FF | 0 ps, and the ECO's 5 ps margin | +5.6 ps and +8.6 ps | +10.1 and +2.4 ps | `signoff run` | met |
-| slew, SS, func and shift | Liberty limit, 320 ps | 9 pins over it, worst 413.5 ps at `u_line_buffer/read_line[443]` SI | none over | `signoff run` | **missed**, in `signoff/pending` |
+| slew, SS, func and shift | Liberty limit, 320 ps | 9 pins over it, worst 413.5 ps at `u_line_buffer/read_line[443]` SI; none over after the ECO's split of commit 4376d0c on the same layout (run ecot, worst 319.5 ps) | none over | `signoff run` | **missed** on rel13, met on ecot |
 | SLVT share | 35% | 122 of 68,238 cells (0.18%) | 835 (1.23%) | `make layout-report` | met |
 | staging fence, utilization | locked box, 70% | 9,900 of 9,900 cells inside; 54.3% | the same box | `make layout-report` | met |
 | DRC, LVS, routing, IR drop, every other `signoff run` check | sign-off | passed: 28 of 29 checks, `record` 19 of 19 | passed | `signoff run` | met |
@@ -152,13 +152,24 @@ the ECO cleared it, so the select registers were not duplicated.
   placement). What limits it is the tap nets' load and routed wire: a tap
   with one load takes 31.2 ps, and `clktree_tap_2_2`, in the middle of the
   core, 59.7 ps with 7 loads.
-* Nine pins of release 1.3's layout are over the slew limit at SS in func
-  and shift (worst 413.5 ps against 320 ps, nets driven by `u_line_buffer`
-  scan flops' QN), which fails sign-off's `electrical` check. The ECO stage's
-  swaps cannot mend them and its buffer repair mends setup and hold only,
-  yet a slew miss still asks for that repair, whose routing then ran
-  26.6 minutes with no net to route. The fix belongs in a slew repair in the
-  ECO, or in more margin on those nets in global routing's repair.
+* Nine pins of rel13's layout were over the slew limit at SS in func and
+  shift (worst 413.5 ps against 320 ps), on three wires of 95 to 105 um
+  whose routed slew came out 41 to 49% over global routing's estimate.
+  The ECO stage now splits each net over a limit with one BUFx4 half-way
+  (`eco_split_nets`, commits 1392204 and 4376d0c). On rel13's own routed
+  layout (run ecot, `runs/eco_slew_split.rst`) that left no pin over the
+  limit, took setup at SS from +5.60 to +10.08 ps, and sign-off's
+  `electrical`, `slack`, `clocks`, `power`, `routing`, `drc`, `lvs` and
+  `placement` checks passed but for the stale pending row, with setup
+  +8.2 ps and hold +8.6 ps. The worst slew
+  left is 319.5 ps at a `u_staging` scan hop into `u_alloc`, which the
+  recovery's RVT swaps took from 262.1 ps to just under the limit: the
+  recovery keeps no slew margin. Global routing's repair still leaves such
+  wires for the ECO; its margin was not changed, so that the flow's layout
+  stays rel13's.
+* The spread of the taps' delays is the project's clock report item
+  `clk_tap_spread`, not a sign-off check, so it is listed here and fails
+  `make clock-report`, and `signoff/pending` is empty.
 * Hold at FF on release 1.2 is met by 2.4 ps, at a scan hop into
   `u_line_buffer/g_hold`, under the ECO's own 5 ps margin. The ECO now
   counts hold under its margin as a violation, and on rel13 the recovery's
