@@ -10,16 +10,17 @@ ports do, cycle by cycle, is specified in the interface document, *Sabah-LSU
 interface*, and is not repeated here.
 
 Every figure below names the run that produced it. The views are release
-1.2's (``doc/release_1.2.rst``): route4's layout after its third ECO stage,
-the leakage recovery, made first as run ``route4_eco3``
-(``runs/route4_eco3.rst``) and again, equal but for dates, by the release
-run (``runs/release_1.2.rst``). Figures named route4_eco3 hold for both. It
-differs from release 1.1's layout (``route4_eco2``) only in cell masters:
-most cells are RVT, no hold cell was added and no wire moved.
+1.3's (``doc/release_1.3.rst``): the layout of the release run rel13b
+(``runs/release_1.3.rst``, second run), whose ``clk`` tree is built whole
+in the tree step, after its ECO stage. Its floorplan, pins and supply
+straps are release 1.2's; its clock tree, cells, wires and port timing are
+new.
 
 The macro is signed off: ``signoff run --release`` on this layout ends
-SIGNOFF PASS, and the project's clock report, layout report, leakage
-report, scan shift and four-state run pass (``runs/release_1.2.rst``).
+SIGNOFF PASS, and the project's layout report, leakage report, scan shift
+and four-state pass. The clock report passes every item but the spread of
+the ``clk`` taps' delays, a target of the design's own (28.5 ps against
+10 ps), which the skew limit does not depend on (``runs/release_1.3.rst``).
 
 Figures that rest on the SRAM macros' typical-only models are marked as
 estimates.
@@ -35,7 +36,8 @@ to take them from another run. ``make views-check`` holds the views to the
 routed design (``runs/views_route2.rst`` for the check itself). On the
 release run's views it passed 38 of 38 items, the Liberty views' area and
 leakage among them, with the port timing of the views within 2.25 ps of
-the routed design at SS and 1.82 ps at FF (``runs/release_1.2.rst``). ``make views-summary`` prints the outline, pin,
+the routed design at SS and 1.82 ps at FF, and ``make views-bad`` failed
+every broken case (rel13b, ``runs/release_1.3.rst``). ``make views-summary`` prints the outline, pin,
 strap, clock and Liberty tables of this guide from a views folder
 (``scripts/views/summarize_views.py``).
 
@@ -87,7 +89,7 @@ Outline and orientation
 -----------------------
 
 The macro is 184.086 um wide and 183.87 um tall (33,848 um2), with its origin
-at the lower left corner (route4_eco3). Ten instances take 0.338 mm2. The LEF
+at the lower left corner (rel13b). Ten instances take 0.338 mm2. The LEF
 gives no symmetry, so place every instance in R0. Another orientation would
 move the interfaces off the edges that the shader core expects and the supply
 pins off the chip's strap grid.
@@ -97,7 +99,7 @@ Pins
 
 Every signal pin is 0.24 um long and as wide as its layer's minimum width,
 and it touches the outline. Positions along the edge are measured from the
-macro's origin (route4_eco3).
+macro's origin (rel13b).
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +160,7 @@ Supply pins and the chip grid
 -----------------------------
 
 The supply pins are the macro's own M9 straps, 1.6 um wide, running from y
-2.151 to 181.719 um. Each rail repeats every 21.6 um (route4_eco3).
+2.151 to 181.719 um. Each rail repeats every 21.6 um (rel13b).
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +205,7 @@ the clock pin driven ideally, as ``write_timing_model`` sees the block. The
 clock report times the same tree with the SDC's 5% derates and the BUFx4 that
 the SDC puts on each clock port.
 
-.. list-table:: Insertion delay from the clock pin (route4_eco3)
+.. list-table:: Insertion delay from the clock pin (rel13b)
    :header-rows: 1
 
    * - figure
@@ -212,46 +214,52 @@ the SDC puts on each clock port.
      - ``hclk`` SS
      - ``hclk`` FF
    * - view, earliest to latest sink
-     - 200.5 to 296.1 ps (fall larger)
-     - 140.7 to 221.4 ps (fall larger)
-     - 69.9 to 91.7 ps (fall larger)
-     - 49.5 to 61.8 ps (fall larger)
+     - 194.9 to 282.8 ps (fall larger)
+     - 138.3 to 205.9 ps (fall larger)
+     - 80.1 to 105.0 ps (fall larger)
+     - 51.9 to 63.8 ps (fall larger)
    * - clock report, 5% OCV, port driven, latest arrival of each sink
-     - 227.9 to 295.5 ps
-     -
-     - 89.1 to 100.5 ps
-     -
+     - 222.5 to 287.5 ps
+     - 154.6 to 204.9 ps
+     - 101.4 to 111.8 ps
+     - 63.0 to 71.5 ps
    * - skew in the clock report
-     - 67.6 ps
-     -
-     - 11.4 ps
-     -
+     - 65.0 ps
+     - 50.3 ps
+     - 10.5 ps
+     - 8.5 ps
    * - mean arrival in the clock report
-     - 255.5 ps
-     -
-     - 93.2 ps
-     -
+     - 261.4 ps
+     - 181.1 ps
+     - 105.6 ps
+     - 66.4 ps
    * - mean register arrival, sign-off
-     - 236.8 ps
-     - 168.2 ps
-     - 86.6 ps
-     - 59.1 ps
+     - 242.0 ps
+     - 168.1 ps
+     - 98.1 ps
+     - 61.8 ps
 
 The view's figures are the larger of rise and fall, and the fall values are
 the larger ones for every clock. The mean register arrival at TT is
-192.2 ps for ``clk`` and 68.4 ps for ``hclk`` (route4_eco3 sign-off).
+193.8 ps for ``clk`` and 74.9 ps for ``hclk`` (rel13b sign-off).
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS,
 so that the macro's registers meet the register file and the L1 on the
-spine. Both clocks of route4_eco3 meet them, ``clk`` with 295.5 ps and
-67.6 ps and ``hclk`` with 100.5 ps and 11.4 ps. The latest ``clk`` sink is a
-line buffer register (``u_line_buffer/read_line[462]``), and the earliest is
-the bank 1 high line buffer SRAM at 227.9 ps. Balance the chip's tree so
-that each instance's ``clk`` pin leads the register file's and the L1's
-clock pins by the macro's mean register arrival, 236.8 ps at SS in
-route4_eco3's sign-off. The port budgets below count from that mean
-arrival at the macro's registers, so the macro's ports and its neighbours
-then share one clock edge. Treat ``hclk`` the same way with 86.6 ps.
+spine. Both clocks of rel13b meet them, ``clk`` with 287.5 ps and 65.0 ps
+and ``hclk`` with 111.8 ps and 10.5 ps, and the macro's own plan keeps
+``clk`` at most 335 ps, leaving 15 ps of the cap for the shader clock
+spine. The latest ``clk`` sink is a line buffer register
+(``u_line_buffer/read_line[462]``), and the earliest a gated hold register
+(``u_line_buffer/g_hold[1].value[65]``) at 222.5 ps. The tree step aims
+each SRAM's clock 30 ps ahead of the registers' arrival
+(``CLOCK_SRAM_LEAD_PS``); the earliest, the bank 1 high line buffer SRAM,
+is at 224.4 ps. The tree is one flavour at each level, so it
+keeps its balance from SS to FF: 50.3 ps of skew at FF. Balance the chip's
+tree so that each instance's ``clk`` pin leads the register file's and the
+L1's clock pins by the macro's mean register arrival, 242.0 ps at SS in
+rel13b's sign-off. The port budgets below count from that mean arrival at
+the macro's registers, so the macro's ports and its neighbours then share
+one clock edge. Treat ``hclk`` the same way with 98.1 ps.
 
 OpenSTA uses the view's clock tree path only while clocks are ideal. It then
 moves the capturing edge at the macro's clock pin earlier by the path (by
@@ -259,8 +267,8 @@ moves the capturing edge at the macro's clock pin earlier by the path (by
 are propagated, every arc of the view counts from the edge at the pin. OpenROAD's ``clock_tree_synthesis``
 takes the path as the pin's insertion unless you give
 ``-no_insertion_delay``. Check which of the rise and fall values your tree
-builder uses, since the fall values are larger (296.1 ps for the latest
-``clk`` sink at SS, route4_eco3).
+builder uses, since the fall values are larger (282.8 ps for the latest
+``clk`` sink at SS, rel13b).
 
 Port timing
 -----------
@@ -316,7 +324,7 @@ interface. Setup and hold count from the clock edge at the macro's pin, so
 they include the insertion above. Clock to output is read as a timer reads
 the view, at 5 fF plus the output pin's own capacitance.
 
-.. list-table:: Liberty arcs by interface (route4_eco3)
+.. list-table:: Liberty arcs by interface (rel13b)
    :header-rows: 1
 
    * - ports
@@ -327,44 +335,45 @@ the view, at 5 fF plus the output pin's own capacitance.
      - hold FF
      - clock to output FF
    * - ``iss_*``
-     - -30 to 197 ps
-     - -28 to 112 ps
-     - 425 to 439 ps
-     - -66 to 70 ps
-     - 48 to 111 ps
-     - 262 to 264 ps
+     - -34 to 196 ps
+     - -18 to 113 ps
+     - 447 to 461 ps
+     - -66 to 85 ps
+     - 51 to 111 ps
+     - 273 to 275 ps
    * - ``wb_*``
-     - 185 to 207 ps
-     - 35 to 71 ps
-     - 427 to 584 ps
-     - 45 to 57 ps
-     - 72 to 87 ps
-     - 263 to 325 ps
+     - 168 to 177 ps
+     - 56 to 89 ps
+     - 464 to 592 ps
+     - 40 to 47 ps
+     - 78 to 91 ps
+     - 269 to 323 ps
    * - ``l1_req_*``
-     - 156 to 157 ps
-     - 108 to 128 ps
-     - 419 to 650 ps
-     - 54 to 61 ps
-     - 96 to 107 ps
-     - 254 to 348 ps
+     - 155 to 170 ps
+     - 112 to 124 ps
+     - 431 to 670 ps
+     - 53 to 73 ps
+     - 99 to 107 ps
+     - 255 to 352 ps
    * - ``l1_rsp_*``
-     - -90 to 109 ps
-     - -55 to 132 ps
-     - 503 to 519 ps
-     - -89 to -9 ps
-     - 47 to 116 ps
-     - 287 ps
+     - -86 to 115 ps
+     - -59 to 129 ps
+     - 502 to 517 ps
+     - -88 to 10 ps
+     - 39 to 116 ps
+     - 289 to 290 ps
    * - ``ahb_*``
-     - 219 to 640 ps
-     - -269 to -17 ps
-     - 297 to 463 ps
-     - 94 to 298 ps
-     - -99 to 16 ps
-     - 162 to 231 ps
+     - 211 to 667 ps
+     - -264 to -40 ps
+     - 310 to 470 ps
+     - 95 to 338 ps
+     - -100 to 3 ps
+     - 166 to 232 ps
+
 ``write_timing_model`` sets the SDC's derates aside, so the views carry no
 on-chip variation. On the ports that the view check times, the block's own 5%
-derates add 17 to 31 ps to setup, hold and clock to output on ``clk`` and 11
-to 38 ps on ``hclk`` at SS (route4_eco3, ``make views-check``). Keep that
+derates add 17 to 31 ps to setup, hold and clock to output on ``clk`` and 12
+to 38 ps on ``hclk`` at SS (rel13b, ``make views-check``). Keep that
 margin at the chip, or derate the views' arcs there. Every port is
 registered, so no arc of the views passes through an SRAM, but the macro's
 internal timing around the SRAMs rests on their typical-only models with a
@@ -408,7 +417,7 @@ Scan
 The macro holds 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. Hook
 each pair to your test controller's chain n, with ``scan_en`` from the test
 controller's shift enable. Chains 0 to 14 are on ``clk`` and hold 673 or 674
-flops, and chain 15 is on ``hclk`` and holds 208 flops (route4_eco3,
+flops, and chain 15 is on ``hclk`` and holds 208 flops (rel13b,
 ``make scan-shift``). Every scan flop inverts, since it has only an
 inverted output, so chains 0, 5 and 10, with 673 flops each, deliver their
 data inverted at ``scan_out`` and the others deliver it true. Shift at up to 100 MHz on both clocks, from one tester clock, with
@@ -419,44 +428,44 @@ See *Sabah-LSU interface*, section Scan.
 Power and IR drop
 -----------------
 
-On the testbench's sustained workload at TT, route4_eco3's sign-off puts the
-macro at 48.1 mW (0.82 mW of it leakage and 3.7 mW in the clock network), so
-ten instances draw about 481 mW. Sign-off counts 31.8 mW of the 48.1 mW in
-the six SRAM macros, whose power comes from their typical-only models, so
+On the testbench's sustained workload at TT, rel13b's sign-off puts the
+macro at 47.7 mW (0.80 mW of it leakage and 3.27 mW in the clock network),
+so ten instances draw about 477 mW. Sign-off counts 31.8 mW of the 47.7 mW
+in the six SRAM macros, whose power comes from their typical-only models, so
 these figures are estimates.
 
 .. list-table:: Leakage with each cell at its Liberty mean over its states (``make leakage-report``)
    :header-rows: 1
 
    * - corner
-     - standard cells, route4_eco3
-     - standard cells, release 1.1
+     - standard cells, rel13b (release 1.3)
+     - standard cells, release 1.2
      - SRAMs and register file
    * - SS, 0.63 V, 100 C
+     - 295.2 uW
      - 472.1 uW
-     - 1,139.9 uW
      - 773.4 uW
    * - TT, 0.7 V, 25 C
+     - 28.8 uW
      - 59.7 uW
-     - 131.7 uW
      - 773.4 uW
 
-Of the 472.1 uW at SS, 226 uW are the ``clk`` tree's SLVT buffers and clock
-gates. The SRAMs' figure is their single typical view at every corner, so
-it is an estimate.
+Of the 295.2 uW at SS, 51.1 uW are the ``clk`` and ``hclk`` trees and the
+clock gates (226 uW in release 1.2). The SRAMs' figure is their single
+typical view at every corner, so it is an estimate.
 
 The Liberty views give the whole block's leakage as ``cell_leakage_power``
 at their corner, standard cells and macros together, from the same report:
-1,245.47 uW at SS (472.07 and 773.40 uW) and 810.68 uW at FF, 0 C (37.28
+1,068.64 uW at SS (295.24 and 773.40 uW) and 790.57 uW at FF, 0 C (17.17
 and 773.40 uW), with the split in the library's ``comment``. Their ``area``
-is the outline's, 33,847.9 um2 (release 1.2 run, ``make views``).
+is the outline's, 33,847.9 um2 (rel13b, ``make views``).
 
 The specification allows 3% static IR drop on each rail, from the chip's
 supply to the cells, and the drops of the chip grid and the macro add.
-Route4_eco3's sign-off measures the macro alone, fed ideally at its M9 pins, with 2 mW for
+Rel13b's sign-off measures the macro alone, fed ideally at its M9 pins, with 2 mW for
 each SRAM as the specification sets it.
 
-.. list-table:: Static IR drop at TT, 0.7 V (route4_eco3 sign-off)
+.. list-table:: Static IR drop at TT, 0.7 V (rel13b sign-off)
    :header-rows: 1
 
    * - rail
@@ -473,6 +482,6 @@ each SRAM as the specification sets it.
      - request queue register file, (6.3, 18.7) um
 
 The plan gives the macro 1.5% of each rail and the chip the other 1.5%.
-Route4_eco3 uses more than its share on ``VDD``, so the chip grid must hold
+Rel13b uses more than its share on ``VDD``, so the chip grid must hold
 its own ``VDD`` drop to the macro's M9 pins within 0.90%.
 These drops rest on the SRAMs' assumed 2 mW each and are estimates.

@@ -1482,7 +1482,17 @@ tree and gates. That is 41% of release 1.1's figure, under the target of
 half (570 uW). At TT it expects about 59 uW, from 131.7 uW, so the power at
 TT drops by about 0.07 mW from 48.77 mW. Release 1.2 measured 472.1 uW at
 SS. With the ``clk`` tree below its taps in LVT (release 1.3), the clock
-tree and gates fall to about 55 uW and the total to about 300 uW.
+tree and gates fall to about 55 uW and the total to about 300 uW; release
+1.3 measured 51.1 uW and 295.2 uW (``runs/release_1.3.rst``).
+
+The recovery refuses a swap that puts a pin over a limit, with no margin,
+and a pin already over one may get worse. Where a slew or capacitance miss
+is left after the swaps, the ECO's buffer repair splits each such net with
+one BUFx4 (``ECO_SPLIT_BUFFER``) half-way from its driver to its far
+loads, and the touched nets are routed again. A wire is split rather than
+driven harder because the misses of release 1.3's first run were wires of
+95 to 105 um, whose slew an SLVT driver cut to 323 ps at best
+(``runs/eco_slew_split.rst``).
 
 Clock-domain crossings
 ----------------------

@@ -21,52 +21,61 @@ picture with counts, the `clk` tree by level and the routed layout are in
 `runs/` (`route4_placement.png`, `route4_clock_tree.png`, `route4.png`,
 `route4_eco2.png` for release 1.1's ECO layout, and `route4_eco3.png` and
 `route4_eco3_flavour.png`, the cells by threshold flavour, for the leakage
-recovery, and `rel13_clock_tree.png` and `rel13_eco.png`, release 1.3's `clk` tree by
-level and flavour and its routed ECO layout).
+recovery, and `rel13_clock_tree.png`, release 1.3's `clk` tree by level and flavour,
+`rel13_eco.png`, the first release run's routed ECO layout, and
+`rel13b_eco.png`, release 1.3's routed layout).
 
 ## Status
 
 The design goes through the whole flow, from the RTL to a streamed GDS with
 detailed routing run to its end and an ECO stage, and through the whole
-sign-off, and is **signed off**. The current release is release 1.2, the
-leakage recovery (commit 98b7fe3, `doc/release_1.2.rst`); release 1.1 (commit deb76c0,
-`doc/release_1.1.rst`) was route4's layout after its second ECO stage.
+sign-off, and is **signed off**. The current release is release 1.3, the
+`clk` tree rebuilt in the tree step (`doc/release_1.3.rst`). Release 1.2,
+the leakage recovery (commit 98b7fe3, `doc/release_1.2.rst`), and release
+1.1 (commit deb76c0, `doc/release_1.1.rst`) were route4's layout after its
+ECO stages.
 
-Release 1.3, the `clk` tree rebuilt in the tree step, is **not signed off**.
-Its flow is on main from commit 5274854: LVT below the taps, each level
-sized to its target by the tree step, the trunk rule at the width that the
-router builds, and an ECO stage that swaps no clock cell. Its release run
-(rel13, `runs/release_1.3.rst`), `make signoff SIGNOFF_FLAGS=--release` in a
-clean clone of 5274854 from an empty `build/`, ended `SIGNOFF FAIL` with 28
-checks passed and one failed: `electrical`, on nine pins over the slew
-limit. Its own project scripts then passed: clock report, layout report,
-leakage report, scan shift (16 chains, 10,315 flops) and four-state. The
-views and the integration guide's figures of release 1.3 have not been
-made. The reports below are those of commit 9edcd2e, run on the same run's
-layouts.
+Release 1.3's flow builds the whole `clk` tree in the tree step: SLVT at the
+root, both H levels and the taps, LVT below them, each level one flavour and
+sized to its target, the trunk rule at the width that the router builds,
+and an ECO stage that swaps no clock cell and splits the nets over a slew
+limit. Its release run (rel13b, `runs/release_1.3.rst`, second run) is
+`make signoff SIGNOFF_FLAGS=--release` from an empty `build/`: the flow
+stages in a clean clone of commit 4376d0c, then the sign-off and the
+project's scripts in a clean clone of commit b3cb3da on the same `build/`
+(the commits differ in records and `signoff/pending` only, and every stage
+key is equal). It ends **SIGNOFF PASS** with 29 checks passed and an empty
+`signoff/pending`; the layout report, leakage report, scan shift and
+four-state pass, and the clock report passes every item but
+`clk_tap_spread`, the one missed target. The first release run (rel13,
+commit 5274854) ended SIGNOFF FAIL on nine pins over the slew limit, which
+the ECO's split mends (`runs/eco_slew_split.rst`). Every figure of the
+table is from rel13b, the reports being those of commit b3cb3da; release
+1.2's are from `doc/release_1.2.rst`.
 
-| target | limit | release 1.3 (run rel13) | release 1.2 | source | state |
+| target | limit | release 1.3 (run rel13b) | release 1.2 | source | state |
 | --- | --- | --- | --- | --- | --- |
-| `clk` insertion at SS, flow's layout (no ECO) | 335 ps aim, 350 ps cap | 287.7 ps (FF 205.0 ps) | 296.0 ps | `make clock-report` | met |
+| `clk` insertion at SS, flow's layout (no ECO) | 335 ps aim, 350 ps cap | 287.7 ps (FF 205.0 ps) | 296.0 ps | `make clock-report SIGNOFF_LAYOUT=base` | met |
 | `clk` insertion at SS, ECO layout | 335 ps | 287.5 ps (FF 204.9 ps) | 295.5 ps | `make clock-report` | met |
-| `clk` skew at SS, flow's layout, no clock cell swapped | 80 ps | 65.3 ps (FF 50.4 ps) | 90.5 ps | `make clock-report` | met |
+| `clk` skew at SS, flow's layout, no clock cell swapped | 80 ps | 65.3 ps (FF 50.4 ps) | 90.5 ps | `make clock-report SIGNOFF_LAYOUT=base` | met |
 | `clk` skew at SS, ECO layout | 80 ps | 65.0 ps (FF 50.3 ps) | 67.6 ps after 22 clock cell swaps | `make clock-report` | met |
 | `hclk` insertion and skew at SS (FF), ECO layout | 350 and 80 ps | 111.8 and 10.5 ps (71.5 and 8.5 ps) | 100.5 and 11.4 ps | `make clock-report` | met |
 | one flavour at each tree level | every level | 8 levels, each one flavour | mixed by the swaps | `make clock-report` | met |
-| spread of the 16 taps' routed delays at SS | 10 ps | 28.5 ps (31.2 ps, one load, to 59.7 ps) | not measured | `make clock-report` | **missed**, the clock report's `clk_tap_spread` fails |
+| spread of the 16 taps' routed delays at SS | 10 ps | 28.5 ps (31.2 ps at a tap with one load to 59.7 ps) | not measured | `make clock-report` | **missed**: the clock report's `clk_tap_spread` fails |
 | trunk built at the rule's width | every routed segment | 113 of 113 segments | narrowed by a routing hook | `make clock-report` | met |
-| clock pin slew at TT | 60 ps | passes (`clocks` 16 of 16) | 48.8 ps | `signoff run` | met |
-| `clk` tree and clock gate leakage at SS | a third of release 1.2's | 51.1 uW (43.55 tree, 7.54 gates), 23% | 226.0 uW | `make leakage-report`, ECO layout | met |
-| standard-cell leakage at SS and TT | under release 1.2's at SS | 295.2 and 28.8 uW | 472.1 and 59.7 uW | `make leakage-report`, ECO layout | met |
-| power on the workload at TT | at most release 1.2's | 47.70 mW | 48.06 mW | `signoff run` | met |
-| setup at SS, hold at FF | 0 ps, and the ECO's 5 ps margin | +5.6 ps and +8.6 ps | +10.1 and +2.4 ps | `signoff run` | met |
-| slew, SS, func and shift | Liberty limit, 320 ps | 9 pins over it, worst 413.5 ps at `u_line_buffer/read_line[443]` SI; none over after the ECO's split of commit 4376d0c on the same layout (run ecot, worst 319.5 ps) | none over | `signoff run` | **missed** on rel13, met on ecot |
-| SLVT share | 35% | 122 of 68,238 cells (0.18%) | 835 (1.23%) | `make layout-report` | met |
+| clock pin slew at TT | 60 ps | 40.6 ps | 48.8 ps | `signoff run` | met |
+| `clk` tree and clock gate leakage at SS | a third of release 1.2's (75.3 uW) | 51.1 uW (43.55 tree, 7.54 gates), 23%; 6.4 uW at TT | 226.0 uW | `make leakage-report` | met |
+| standard-cell leakage at SS and TT | under release 1.2's at SS | 295.2 and 28.8 uW | 472.1 and 59.7 uW | `make leakage-report` | met |
+| power on the workload at TT | at most release 1.2's | 47.69 mW | 48.06 mW | `signoff run` | met |
+| clock power on the workload at TT | reported | 3.27 mW | not recorded (release 1.1: 3.67 mW) | `signoff run` | reported |
+| setup at SS, hold at FF, func and shift | 0 ps, and the ECO's 5 ps margin at FF | +8.2 ps (`l1_req_ready` into `u_req_queue/prefetch`) and +8.6 ps (a scan hop in `u_req_queue`) | +10.1 and +2.4 ps | `signoff run` | met |
+| slew, capacitance, fanout | Liberty and SDC limits | none over; worst 319.5 ps at SS (`u_alloc/held_leader[1][2]` SI) | none over | `signoff run` | met |
+| SLVT share | 35% | 122 of 68,241 cells (0.18%) | 835 of 68,045 (1.23%) | `make layout-report` | met |
 | staging fence, utilization | locked box, 70% | 9,900 of 9,900 cells inside; 54.3% | the same box | `make layout-report` | met |
-| DRC, LVS, routing, IR drop, every other `signoff run` check | sign-off | passed: 28 of 29 checks, `record` 19 of 19 | passed | `signoff run` | met |
+| scan chains, four-state | 16 chains intact, no unknown control output | 16 chains, 10,315 flops, shift intact; none unknown | the same | `make scan-shift`, `make four-state` | met |
+| DRC, LVS, routing, IR drop, every other `signoff run` check | sign-off | 29 checks passed, 5 not applicable, `record` 19 of 19 | passed | `signoff run` | met |
 
-`clock_power_mw` is not among the sign-off figures of this run, and release
-1.2's was never recorded, so the clock power is not compared.
+### Release 1.2
 
 Release 1.2 keeps route4's routed layout and wires, and its ECO stage
 recovers leakage (`flow/eco_recover.tcl`, `doc/plan.rst`, Leakage): it
@@ -152,31 +161,27 @@ the ECO cleared it, so the select registers were not duplicated.
   placement). What limits it is the tap nets' load and routed wire: a tap
   with one load takes 31.2 ps, and `clktree_tap_2_2`, in the middle of the
   core, 59.7 ps with 7 loads.
-* Nine pins of rel13's layout were over the slew limit at SS in func and
-  shift (worst 413.5 ps against 320 ps), on three wires of 95 to 105 um
-  whose routed slew came out 41 to 49% over global routing's estimate.
-  The ECO stage now splits each net over a limit with one BUFx4 half-way
-  (`eco_split_nets`, commits 1392204 and 4376d0c). On rel13's own routed
-  layout (run ecot, `runs/eco_slew_split.rst`) that left no pin over the
-  limit, took setup at SS from +5.60 to +10.08 ps, and sign-off's
-  `electrical`, `slack`, `clocks`, `power`, `routing`, `drc`, `lvs` and
-  `placement` checks passed but for the stale pending row, with setup
-  +8.2 ps and hold +8.6 ps. The worst slew
-  left is 319.5 ps at a `u_staging` scan hop into `u_alloc`, which the
-  recovery's RVT swaps took from 262.1 ps to just under the limit: the
-  recovery keeps no slew margin. Global routing's repair still leaves such
-  wires for the ECO; its margin was not changed, so that the flow's layout
-  stays rel13's.
+* The flow's own layout (before the ECO) has nine pins over the slew limit
+  at SS in func and shift (worst 339.7 ps against 320 ps), on three wires
+  of 95 to 105 um whose routed slew came out 41 to 49% over global
+  routing's estimate, under its 25% margin. The ECO stage splits each net
+  over a limit with one BUFx4 half-way (`eco_split_nets`, commits 1392204
+  and 4376d0c; `runs/eco_slew_split.rst`), and release 1.3's layout has no
+  pin over it. Global routing's margin was not changed, so that the flow's
+  layout stays rel13's.
+* The worst slew left is 319.5 ps against 320 ps, at a `u_staging` scan hop
+  into `u_alloc`: the recovery's RVT swaps took it from 262.1 ps to just
+  under the limit, since the recovery keeps no slew margin.
 * The spread of the taps' delays is the project's clock report item
   `clk_tap_spread`, not a sign-off check, so it is listed here and fails
   `make clock-report`, and `signoff/pending` is empty.
-* Hold at FF on release 1.2 is met by 2.4 ps, at a scan hop into
-  `u_line_buffer/g_hold`, under the ECO's own 5 ps margin. The ECO now
-  counts hold under its margin as a violation, and on rel13 the recovery's
-  RVT cells took hold at FF from +0.84 to +8.44 ps, so no hold cell was
-  needed there.
+* Hold at FF on release 1.2 was met by 2.4 ps, under the ECO's own 5 ps
+  margin. The ECO now counts hold under its margin as a violation, and on
+  release 1.3 the recovery's RVT cells took hold at FF from +0.84 to
+  +8.44 ps, so no hold cell was needed.
 * The recovery moves a cell to RVT only where every setup path stays above
-  10 ps. 4,957 cells were refused and 2,516 had under 35 ps, mostly in the
+  10 ps. On release 1.3, 4,933 cells were refused (4,916 of them for
+  setup) and 2,372 had under 35 ps; on release 1.2 they were mostly in the
   staging file, the return network and the L1 request path. The rounds
   take back every cell of a round on a broken path, so some refused cells
   could have stayed RVT.
@@ -186,12 +191,13 @@ the ECO cleared it, so the select registers were not duplicated.
   1.1's layout (`mk/flow.mk`).
 * The ECO's routing stopped in release 1.1 on cut wire pieces that route4's
   router left on scan pins (`runs/eco_route_cuts.rst`). `flow/eco_route.tcl`
-  joins them before routing and routes once. On rel13 the ECO stage had no
-  net to route, but its routing session ran: it joined 6 wire pieces over
-  the pins of 6 nets, and its router went over the whole layout in two
-  rounds (3 violations, then 0) in 26.6 minutes, with no DRT-1231 and no
-  second attempt. The ECO stage has not yet run twice from one routed
-  database.
+  joins them before routing and routes once. In release 1.3's ECO stage it
+  joined 6 wire pieces over the pins of 6 nets and routed the 6 split nets
+  in four rounds (118, 5, 4, 0 violations) in about 25 minutes, with no
+  DRT-1231 and no second attempt. The ECO stage ran twice from the same
+  routed layout (run ecot on rel13's, and rel13b on its own, whose SPEF
+  equals rel13's but for the date), and the two ECO layouts' SPEF are equal
+  but for the date (`runs/release_1.3.rst`).
 * The Liberty views carry the block's leakage at their corner, standard
   cells and macros together, from the leakage report's Liberty means, and
   the SRAMs' part comes from their typical-only views at both corners.
@@ -267,13 +273,13 @@ Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI set, in two groups side by side: `signoff run --only lock,design,bench,mutants,coverage` and the long bench run (`make bench-long`) in one, the flow through global placement with its checks, `signoff run --early` on the placed database and the layout target check with its broken-input test in the other |
-| `make signoff` | the whole flow to GDS with the ECO stage (route4 on 8 threads: 49 minutes to the tree, 33 to global routing, detailed routing 85 on 14 threads, 11 to the final reports, 30 minutes for the ECO stage without routing on route4), then `signoff run` (about 45 minutes) and the project's scripts: `clock-report`, `layout-report`, `leakage-report`, `scan-shift` and `four-state`; it judges the ECO stage's layout, or the flow's with `SIGNOFF_LAYOUT=base`, and `SIGNOFF_FLAGS=--record` or `--release` is passed to `signoff run` |
+| `make signoff` | the whole flow to GDS with the ECO stage (release 1.3's run rel13b on 8 threads: 47 minutes to the tree, 28 to global routing, detailed routing 58 on 14 threads, 6 to the final reports, 48 minutes for the ECO stage with its routing), then `signoff run` (33 minutes) and the project's scripts: `clock-report`, `layout-report`, `leakage-report`, `scan-shift` and `four-state`; it judges the ECO stage's layout, or the flow's with `SIGNOFF_LAYOUT=base`, and `SIGNOFF_FLAGS=--record` or `--release` is passed to `signoff run` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow up to that stage |
 | `make report-bad`, `make gate-bad` | the project's scripts failing on broken inputs |
 | `make leakage-report` | standard-cell leakage at SS and TT by threshold flavour, cell class and unit, with the setup slack of the cells by unit at SS; fails over `LEAKAGE_MAX_UW` at SS (half of release 1.1's) |
 | `make layout-picture`, `make placement-picture`, `make clock-tree-picture`, `make flavour-picture` | PNGs of the streamed layout, of the placed cells by unit (full size and small), of the `clk` tree's cells by level and flavour, and of the cells by threshold flavour |
-| `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF with the block's area and leakage, netlist, SPEF, SDC by mode), their check against the routed design, and the two together in 18 minutes on 2 threads in the release 1.2 run, and the check failing on broken views; `doc/integration.rst` explains them |
-| `make eco` | the ECO stage on the routed design's extracted parasitics (`flow/eco_extract.tcl`, `flow/eco_swap.tcl`): LVT cells with room swapped to RVT for leakage (`flow/eco_recover.tcl`), then cells on the worst setup and hold paths swapped for masters of the same function and footprint within the SLVT limit, so that no wire changes, with the `clk` skew measured but no clock cell swapped (`flow/eco_clock.tcl`); with `ECO_BUFFERS=1` and violations left (hold at FF under `ECO_HOLD_MARGIN` counts), buffer repair with every other cell locked and routing of the touched nets follow (`flow/eco.tcl`, `flow/eco_route.tcl`) |
+| `make views`, `make views-check`, `make views-bad` | the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF with the block's area and leakage, netlist, SPEF, SDC by mode), their check against the routed design, and the two together in 22 minutes on 2 threads in release 1.3's run, and the check failing on broken views; `doc/integration.rst` explains them |
+| `make eco` | the ECO stage on the routed design's extracted parasitics (`flow/eco_extract.tcl`, `flow/eco_swap.tcl`): LVT cells with room swapped to RVT for leakage (`flow/eco_recover.tcl`), then cells on the worst setup and hold paths swapped for masters of the same function and footprint within the SLVT limit, so that no wire changes, with the `clk` skew measured but no clock cell swapped (`flow/eco_clock.tcl`); with `ECO_BUFFERS=1` and violations left (hold at FF under `ECO_HOLD_MARGIN` counts), buffer repair, a split of each net over a slew or capacitance limit with one buffer half-way (`eco_split_nets`), legalization with every other cell locked and routing of the touched nets follow (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make views-summary VIEWS_RUN_NAME=...`, `make views-summary-bad` | the integration guide's outline, pin, strap, clock and Liberty tables printed from the views, and the summary failing on broken views |
 | `make model` | both Murphi models (outside CI, about 3 minutes); `make model-faults` shows each seeded fault caught |
 
