@@ -220,7 +220,9 @@ SIGNOFF_FLAGS=--release`` went on in a clean clone of commit b3cb3da with
 ``README.md``, ``runs/`` and ``signoff/pending`` only; ``make flow-keys`` in
 the second clone gave every stage key of the first, so every flow stage was
 up to date there and only the sign-off and the project's scripts ran
-(``mk/signoff.mk``). CI of commit b3cb3da, in a clean clone with an empty
+(``mk/signoff.mk``). A first start of this run, from commit 1392204 at
+about 02:36, was stopped in global placement once run ecot had found the split stopping
+with STA-0116, and the run was started again from 4376d0c. CI of commit b3cb3da, in a clean clone with an empty
 ``HOME`` at nice 10 beside the ECO stage, passed 6 of 6 steps (flow 4 of 4,
 test 6 of 6) in 27.4 minutes.
 
@@ -345,3 +347,19 @@ port driver: ``clk`` 194.86 to 265.43 ps at SS), and ``views_bad: every
 broken case failed its item`` (6 cases). ``make views-summary
 VIEWS_RUN_NAME=rel13b`` printed the tables of ``doc/integration.rst``.
 The same views made earlier from run ecot's layout gave the same summary.
+
+Record
+~~~~~~
+
+``signoff run --record`` on the same layout in the second clone (its own
+``--out``, 6 threads, 07:10 to 07:52, beside CI) ended ``SIGNOFF PASS
+sabah_lsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`` with rel13b's figures, and wrote ``runs/signoff.csv``:
+setup 0.008216 ns, hold 0.008643 ns, power 47.6941 mW, cell area
+9,324.84 um2 and wire length 695,001 um, in place of release 1.2's
+figures (0.010062 ns, 0.002439 ns, 48.0618 mW, 9,313.89 um2, 695,670 um).
+The ``record`` check now compares later runs with release 1.3.
+
+CI of the release commit 5556c3d, in a clean clone with an empty ``HOME``
+beside this run, passed 6 of 6 steps (flow 4 of 4, test 6 of 6) in 24.8
+minutes.

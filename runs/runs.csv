@@ -117,3 +117,6 @@ rel13,2026-12-23 01:05,8,make signoff --release in a clean clone of 5274854 on a
 ecot,2026-12-23 04:16,8,ECO stage of 4376d0c on a copy of rel13's routed layout: 3 nets over the slew limit split by one BUFx4 each; ECO route joined 6 pieces and routed to 0 violations in 4 rounds (24.7 min); signoff --only electrical slack clocks power routing drc lvs placement: all pass but the stale slew pending row; no pin over the slew limit (worst 319.5 ps); power 47.694 mW,8.22,0,8.64,,0,32277,,68241,eco_slew_split.rst
 ci_b3cb3da,2026-12-23 05:51,8,.ci/run in a clean clone of b3cb3da with an empty HOME at nice 10 beside the release run's ECO stage: 6 of 6 steps in 27.4 minutes,,,,,,,,,release_1.3.rst
 rel13b,2026-12-23 06:50,8,release 1.3: make signoff --release on an empty build/ (flow in a clean clone of 4376d0c; sign-off and scripts in a clean clone of b3cb3da on the same build/); flow layout equal to rel13's; ECO split 3 nets and routed to 0 violations; SIGNOFF PASS with 29 passed; clk 287.5 and 65.0 ps at SS (FF 204.9 and 50.3); taps spread 28.5 ps (clock report FAIL on that item alone); power 47.694 mW; clock power 3.270 mW; leakage 295.2 uW at SS and 28.8 uW at TT,8.22,0,8.64,,0,32277,54.3,68241,release_1.3.rst
+rel13b_stop,2026-12-23 02:55,8,first start of the release run from a clean clone of 1392204 on an empty build/: stopped in global placement once run ecot found the split stopping with STA-0116 (fixed in 4376d0c),,,,,,,,,release_1.3.rst
+ci_5556c3d,2026-12-23 07:35,8,.ci/run in a clean clone of the release commit 5556c3d with an empty HOME beside the record run: 6 of 6 steps in 24.8 minutes,,,,,,,,,release_1.3.rst
+record13,2026-12-23 07:52,8,signoff run --record on rel13b's ECO layout: SIGNOFF PASS with 28 passed (record not applicable while recording); runs/signoff.csv renewed with release 1.3's figures,8.22,0,8.64,,0,32277,54.3,68241,release_1.3.rst

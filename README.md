@@ -73,7 +73,7 @@ table is from rel13b, the reports being those of commit b3cb3da; release
 | SLVT share | 35% | 122 of 68,241 cells (0.18%) | 835 of 68,045 (1.23%) | `make layout-report` | met |
 | staging fence, utilization | locked box, 70% | 9,900 of 9,900 cells inside; 54.3% | the same box | `make layout-report` | met |
 | scan chains, four-state | 16 chains intact, no unknown control output | 16 chains, 10,315 flops, shift intact; none unknown | the same | `make scan-shift`, `make four-state` | met |
-| DRC, LVS, routing, IR drop, every other `signoff run` check | sign-off | 29 checks passed, 5 not applicable, `record` 19 of 19 | passed | `signoff run` | met |
+| DRC, LVS, routing, IR drop, every other `signoff run` check | sign-off | 29 checks passed, 5 not applicable, `record` 19 of 19 against release 1.2's recorded figures; `runs/signoff.csv` now holds release 1.3's (run record13) | passed | `signoff run` | met |
 
 ### Release 1.2
 
