@@ -76,7 +76,7 @@ The run
 Run ecot is the ECO stage of commit 4376d0c on a copy of rel13's
 ``build/flow`` (results of the ``base`` variant hard-linked). The clone's
 stage keys differ from rel13's from the tree step on, since
-``flow/cts_tree.tcl`` changed in d0c9ccb (a helper inlined, with the same
+``flow/cts_tree.tcl`` changed in d0c9ccb (a procedure inlined, with the same
 arithmetic), so the stamps of the stages up to ``final`` were set to the
 clone's keys by hand for this trial. The swap session ran through ``make
 eco`` on 8 threads, and the steps after it (``flow/eco.tcl``,
