@@ -217,7 +217,8 @@ export ECO_RECOVER_SETUP_MARGIN = 10
 export ECO_BUFFERS = 1
 # Split the nets over a slew or capacitance limit with one buffer half-way
 # (eco_split_nets in flow/eco_lib.tcl). Release 1.3's first run left nine
-# pins at SS over the limit on wires of 92 to 98 um (runs/release_1.3.rst).
+# pins at SS over the limit on three nets that span 95 to 105 um
+# (runs/eco_slew_split.rst).
 # A net shorter than ECO_SPLIT_SPAN_MIN (um) is driven too weakly rather than
 # too far, and is left for the report.
 export ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_L

@@ -162,7 +162,8 @@ the ECO cleared it, so the select registers were not duplicated.
   with one load takes 31.2 ps, and `clktree_tap_2_2`, in the middle of the
   core, 59.7 ps with 7 loads.
 * The flow's own layout (before the ECO) has nine pins over the slew limit
-  at SS in func and shift (worst 339.7 ps against 320 ps), on three wires
+  at SS in func and shift (worst 339.7 ps against 320 ps, read on rel13's
+  flow layout, whose SPEF rel13b's equals), on three wires
   of 95 to 105 um whose routed slew came out 41 to 49% over global
   routing's estimate, under its 25% margin. The ECO stage splits each net
   over a limit with one BUFx4 half-way (`eco_split_nets`, commits 1392204
@@ -193,7 +194,7 @@ the ECO cleared it, so the select registers were not duplicated.
   router left on scan pins (`runs/eco_route_cuts.rst`). `flow/eco_route.tcl`
   joins them before routing and routes once. In release 1.3's ECO stage it
   joined 6 wire pieces over the pins of 6 nets and routed the 6 split nets
-  in four rounds (118, 5, 4, 0 violations) in about 25 minutes, with no
+  in four rounds (118, 5, 4, 0 violations) in a 27-minute session, with no
   DRT-1231 and no second attempt. The ECO stage ran twice from the same
   routed layout (run ecot on rel13's, and rel13b on its own, whose SPEF
   equals rel13's but for the date), and the two ECO layouts' SPEF are equal
