@@ -393,8 +393,8 @@ while either is asserted.
      - kind
      - what it does alone
    * - ``rst_n``
-     - core reset, active low, asynchronous, released through a two-flop
-       synchronizer on ``clk``
+     - core reset, active low, asynchronous to ``clk``, both edges
+       synchronized by a two-flop synchronizer on ``clk``
      - Drops every half-warp in flight, frees every slot and staging entry,
        empties the reuse window and clears the event counters. Core traffic
        resumes once the fabric side has sent the configuration again.

@@ -22,8 +22,9 @@ reason.
 Ports
 -----
 
-Every port is registered at the boundary. An input goes straight into a flop,
-and an output comes straight from a flop.
+Every output comes straight from a flop. Every input goes into a flop, and
+``iss_valid``, ``wb_ready``, ``l1_req_ready`` and ``l1_rsp_valid`` also drive
+the handshake and clock gate logic behind it.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +124,8 @@ and an output comes straight from a flop.
    * - ``l1_req_data``
      - out
      - 512
-     - write: byte k in bits [8k+7:8k]; read: undefined
+     - write: byte k in bits [8k+7:8k], undefined where ``l1_req_be`` bit k
+       is 0; read: undefined
    * - ``l1_rsp_valid``
      - in
      - 1
@@ -143,7 +145,8 @@ and an output comes straight from a flop.
    * - ``hclk``
      - in
      - 1
-     - fabric clock, 400 MHz, asynchronous to ``clk``
+     - fabric clock, 400 MHz, asynchronous to ``clk``, with a period of one
+       to three ``clk`` periods
    * - ``ahb_hresetn``
      - in
      - 1
@@ -299,7 +302,10 @@ before it. Writes get no response. The L1 shares ``rst_n`` with the unit:
 while ``rst_n`` is low it drops every outstanding request and response of the
 unit and sends no response.
 
-A response whose slot is not waiting for a fill is dropped and counted in
+A slot waits for a fill from the cycle after its read is queued in the unit,
+before the read is offered, until its fill arrives. A response for a slot
+whose read is queued but not yet accepted by the L1 is forbidden. A response
+whose slot is not waiting for a fill is dropped and counted in
 DROPPED_RESPONSES. It changes no data.
 
 Resets
@@ -326,8 +332,11 @@ staging entry, empties the reuse window and clears the event counters.
 
 After a core reset the core asks the fabric side for its configuration and
 keeps ``iss_ready`` low until it arrives. If the fabric side is also in reset,
-the configuration arrives once ``ahb_hresetn`` rises. The first half-warp
-offered after a reset is accepted once ``iss_ready`` rises.
+the configuration arrives once ``ahb_hresetn`` rises. A CTRL word whose
+transfer was open at a core reset may take effect first after the reset. CTRL
+as written takes effect within the lag given under Registers, counted from the
+end of the reset. The first half-warp offered after a reset is accepted once
+``iss_ready`` rises.
 
 ``ahb_hresetn`` is the AHB bus reset and takes effect on ``hclk`` edges
 without a synchronizer, so the slave leaves reset on the same edge as the
@@ -344,8 +353,10 @@ The registers are 32 bits wide on the AHB-Lite slave at ``hclk``. Every access
 has zero wait states, except that an ERROR response takes the usual two
 cycles. An access to an address not listed below, or of a size other than 32
 bits (``ahb_hsize`` other than 2), answers ERROR. Writes to read-only
-registers are ignored and answer OKAY. ``ahb_hrdata`` keeps the data of the last OKAY read, or zero after a
-fabric reset, in every cycle that is not the data phase of an OKAY read.
+registers are ignored and answer OKAY. ``ahb_hrdata`` keeps the data of the
+last OKAY read, or zero after a fabric reset, in every cycle that is not the
+data phase of an OKAY read. Bits that the table does not list read 0, and
+writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -401,23 +412,32 @@ fabric reset, in every cycle that is not the data phase of an OKAY read.
      - 0
      - L1 responses dropped
 
-CTRL takes effect in the core a few cycles after the write. ``enable`` at 0
-holds ``iss_ready`` low. ``reuse`` at 0 disables matching and empties the
-window.
+``CTRL.enable`` at 0 holds ``iss_ready`` low. ``CTRL.reuse`` at 0 disables
+matching and empties the window. CTRL, and a clear of the counters, take
+effect in the core at most 13 ``clk`` plus 8 ``hclk`` cycles (33 ns at
+400 MHz) after the end of the write's data phase, or after the end of a core
+reset (edge m+2 under Resets) if that is later. The bound includes a transfer
+of an earlier word that is already on its way.
 
 STATUS.idle is 1 when the core holds no half-warp, no outstanding L1 read and
-no unsent request. STATUS.in_reset is 1 while the core is in reset. Both are
-synchronized from ``clk`` and lag the core by a few ``hclk`` cycles.
+no unsent request, and reads 0 while the core is in reset. STATUS.in_reset is
+1 while the core is in reset. Both are synchronized from ``clk``. A read whose
+address phase ends at least 2 ``clk`` plus 4 ``hclk`` cycles after the
+``clk`` edge that changes the core shows the change. That edge is the
+transfer of a half-warp or of the last writeback beat for idle, and edge k+2
+or m+2 under Resets for a core reset.
 
-The five counters run in the core and wrap at 2**32. The registers at 0x010
-to 0x020 read a snapshot of all five taken at one ``clk`` edge. Write 1 to
+The five counters run in the core and wrap at 2**32. The registers at 0x010 to
+0x020 read a snapshot of all five taken at one ``clk`` edge. Write 1 to
 COMMAND.capture to take a new snapshot. STATUS.snapshot_busy is 1 from that
 write until the snapshot has arrived. Write 1 to COMMAND.clear to clear the
-counters in the core; a snapshot captured after the clear has been taken in
-the core reads zero plus the events since. While the core is in reset, the
-counter registers read zero, and so does a snapshot whose capture meets a core
-reset on its way. A line that a load needs is counted either in
-L1_REQUESTS, as one read, or in REUSE_HITS.
+counters in the core. A capture whose write ends at least 7 ``hclk`` plus 11
+``clk`` cycles (12 ``hclk`` cycles at 400 MHz) after the write of a clear ends
+reads zero plus the events since. If one write sets both bits, the snapshot
+may be taken before or after the clear. While the core is in reset, and after
+it until the next snapshot arrives, the counter registers read zero, and so
+does a snapshot whose capture meets a core reset on its way. A line that a
+load needs is counted either in L1_REQUESTS, as one read, or in REUSE_HITS.
 
 A capture written while the core is in reset is held until the reset ends.
 This applies when you write COMMAND.capture after a STATUS read that returns

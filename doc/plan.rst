@@ -130,8 +130,8 @@ Reuse window
 ------------
 
 The window holds up to four entries of {valid, line, slot} with an age order.
-It follows the rules of the interface document, plus the expiry below, so
-every L1 read can be predicted.
+It follows the rules of the interface document, so every L1 read can be
+predicted.
 
 * A load line that is not in the window gives a read, and the line enters the
   window in the cycle its read is sent. It takes a free entry if there is one
@@ -139,9 +139,7 @@ every L1 read can be predicted.
 * A store invalidates, in its first stage 3 cycle, every entry whose line it
   writes.
 * The oldest line expires in the cycle that the line read ``127 - 2 x LANES``
-  places after it takes its slot (see the slot ring). This rule is not in the
-  interface document yet, and a reference model must apply it to predict
-  every read.
+  places after it takes its slot (see the slot ring).
 * The window flush opcode ``4'b0111`` empties the window in its first stage 3
   cycle, in issue order, and faults its active lanes like any size-3 access.
 * While ``CTRL.reuse`` is 0 the window is emptied every cycle, nothing is
@@ -232,7 +230,7 @@ the bank's input flops and written at the following edge. The slot turns
 valid at the same edge as the input flops, and a read picked one cycle later
 reaches the macro after the write. A response for a slot that is not waiting
 is dropped and counted, and changes no data. A new slot is marked waiting and
-not valid one cycle after its read is sent, from a registered copy of the
+not valid one cycle after its read is queued, from a registered copy of the
 claim, which keeps the decode into 128 slot bits out of the reuse loop. Its
 read leaves the queue several cycles later, so no response for it can come
 before the mark. Fills always win their bank, so ``l1_rsp_ready`` is high in
@@ -1528,20 +1526,21 @@ Held data changes only at the edge that raises its request or acknowledge,
 and stays unchanged until the other side has answered, so the receiver
 samples settled data through an enable that follows its synchronizer output
 at least two edges of its own clock later. The path from held data to the
-receiver is bounded to one core period in the SDC. The three level bits
-change at most once per reset or transfer, and their lag of a few ``hclk``
-cycles only delays a decision. A configuration write reaches the core about
-ten ``clk`` cycles after the CTRL write.
+receiver is bounded to one core period in the SDC. The core-in-reset and
+configuration-held bits change at most once per reset or transfer, the idle
+bit follows the core's work, and the lag of all three only delays a
+decision. The bounds on the lag of STATUS and of a CTRL write are given in
+*Sabah-LSU interface*, section Registers.
 
 Each side resets its own request or acknowledge to 0, the idle level. Held
 data has no reset, so a reset never changes data that the other side may be
 sampling.
 
-* A core reset alone drops the acknowledges and ``cfg_valid``. The fabric side
-  closes any open transfer and, seeing ``cfg_valid`` low, sends the current
-  CTRL again. ``iss_ready`` stays low until that word arrives. A snapshot
-  request pending across the reset is answered after it, with the counts
-  since the reset.
+* A core reset alone drops the acknowledges and ``cfg_valid``. A transfer
+  that the reset leaves open is completed after it, so the core may first
+  take that older word, and the fabric side then sends the current CTRL. A
+  snapshot request pending across the reset is answered after it, with the
+  counts since the reset.
 * A fabric reset alone drops both requests, returns CTRL to 3 and marks it to
   be sent. The fabric side waits two ``hclk`` cycles until its acknowledge
   synchronizers show the core's real level, and starts a new transfer only
@@ -1551,6 +1550,6 @@ sampling.
   sent once ``ahb_hresetn`` is high and taken once the core reset ends.
 
 The recovery relies on a core reset of at least four ``clk`` cycles and on an
-``hclk`` period longer than the ``clk`` period, so every phase of a request or
-acknowledge is seen.
+``hclk`` period of one to three ``clk`` periods, so every phase of a request
+or acknowledge is seen.
 
