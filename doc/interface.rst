@@ -474,3 +474,11 @@ beat at most 12 cycles after the rising edge at which ``iss_valid`` and
 flight. A stream of such loads is accepted at one half-warp per cycle, at least
 98% of cycles over a long stretch, with ``wb_ready`` and ``l1_req_ready``
 high.
+
+Loads whose lines are not in the window are accepted at one half-warp every
+two cycles or better over a long stretch, with ``wb_ready`` and
+``l1_req_ready`` high and a constant L1 latency of up to 60 cycles. Each
+half-warp holds its lane map entry until its lines arrive, so a longer
+latency, or one that varies from read to read, lowers the rate
+(``runs/miss_rate.rst``). A single unit-stride warp word load issues in
+32 / LANES cycles either way.

@@ -5,7 +5,7 @@
 # failed. Each group's log is printed when it ends, and the summary line
 # counts the steps of both, so one red step does not hide the others.
 
-TEST_FUNCTION_STEPS = test-function bench-long
+TEST_FUNCTION_STEPS = test-function bench-long bench-misses
 TEST_FLOW_STEPS = flow-ci early check-layout check-layout-bad
 TEST_LOGS = $(CURDIR)/build/test
 
