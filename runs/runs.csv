@@ -120,5 +120,6 @@ rel13b,2026-12-23 06:50,8,release 1.3: make signoff --release on an empty build/
 rel13b_stop,2026-12-23 02:55,8,first start of the release run from a clean clone of 1392204 on an empty build/: stopped in global placement once run ecot found the split stopping with STA-0116 (fixed in 4376d0c),,,,,,,,,release_1.3.rst
 ci_5556c3d,2026-12-23 07:35,8,.ci/run in a clean clone of the release commit 5556c3d with an empty HOME beside the record run: 6 of 6 steps in 24.8 minutes,,,,,,,,,release_1.3.rst
 record13,2026-12-23 07:52,8,signoff run --record on rel13b's ECO layout: SIGNOFF PASS with 28 passed (record not applicable while recording); runs/signoff.csv renewed with release 1.3's figures,8.22,0,8.64,,0,32277,54.3,68241,release_1.3.rst
-misses,2026-12-23 18:53,8,make bench-misses on rtl/ (test=misses on a patched copy of the bench): 0.626 to 0.523 half-warps a cycle at constant L1 latencies of 1 to 60 cycles (floor 0.5 met); 0.405 at 100; 0.315 at 150; 0.504 at 1 to 60 and 0.395 at 40 to 150 in any order; warp word loads 4 half-warps in 4 cycles; 18025 half-warps in 39468 cycles,,,,,,,,,miss_rate.rst
-misses_bad,2026-12-23 18:55,8,make bench-misses on two broken RTL copies: lane map FIFO of 16 entries failed the floor at 20 to 60 cycles (0.471 to 0.255); iss_ready low after every high cycle failed every warp word load (7 cycles for 4 half-warps) and ran 0.439 at 150 cycles,,,,,,,,,miss_rate.rst
+misses,2026-12-23 18:50,8,make bench-misses on rtl/ (test=misses on a patched copy of the bench): 0.626 to 0.523 half-warps a cycle at constant L1 latencies of 1 to 60 cycles (floor 0.5 met); 0.405 at 100; 0.315 at 150; 0.504 at 1 to 60 and 0.395 at 40 to 150 in any order; warp word loads 4 half-warps in 4 cycles; 18025 half-warps in 39468 cycles,,,,,,,,,miss_rate.rst
+misses_bad,2026-12-23 18:51,8,make bench-misses on two broken RTL copies: lane map FIFO of 16 entries failed the floor at 20 to 60 cycles (0.471 to 0.255); iss_ready low after every high cycle failed every warp word load (7 cycles for 4 half-warps) and ran 0.439 at 150 cycles,,,,,,,,,miss_rate.rst
+ci_46db5be,2026-12-23 19:06,8,.ci/run in a clean clone of 46db5be with an empty HOME on an otherwise idle machine: 7 of 7 steps (bench-misses included) in 11.2 minutes,,,,,,,,,miss_rate.rst

@@ -240,7 +240,9 @@ the ECO cleared it, so the select registers were not duplicated.
   and 21.3 minutes at commit 85e2803, both on an otherwise idle machine,
   25 minutes at commit fe45ee9 beside the views and a flow rebuild, 23
   minutes at commit ae27102 beside an ECO run, 26 minutes at the release
-  commit 98b7fe3 beside its sign-off, and 24.2 minutes at commit 65ea45f.
+  commit 98b7fe3 beside its sign-off, 24.2 minutes at commit 65ea45f, and
+  11.2 minutes at commit 46db5be on an otherwise idle machine, with 7 of 7
+  steps once `make bench-misses` joined the set.
   The runs at b50b6de, 92c3cfe and 81dda0b made the same global
   placement (the same overflow and wire length trace), whose step took 813,
   530 and 833 s, and synthesis on one thread took 201, 148 and 172 s. The flow
