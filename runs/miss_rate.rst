@@ -30,7 +30,8 @@ steps of ``make test``, this one among them, in 11.2 minutes.
 Results
 -------
 
-``make bench-misses`` on ``rtl/`` (run misses, 8 lanes):
+``make bench-misses`` on ``rtl/`` (run misses, 8 lanes, on the tree that
+became commit 46db5be; its CI run printed the same figures):
 
 .. list-table::
    :header-rows: 1

@@ -216,10 +216,12 @@ the ECO cleared it, so the select registers were not duplicated.
   check catches 30 of 30 and 19 of 20.
 * Loads whose lines are not in the window are accepted at 0.52 half-warps
   a cycle or better at a constant L1 latency of up to 60 cycles (run
-  misses, `runs/miss_rate.rst`), which `doc/interface.rst` states as one
+  misses on the tree of commit 46db5be, whose CI gave the same figures;
+  `runs/miss_rate.rst`), which `doc/interface.rst` states as one
   every two cycles. Beyond that the rate falls as the lane map fills, to
   0.32 at 150 cycles, and there an offer that leaves every other cycle
-  empty ran faster (0.44) than a full-rate one. The RTL is frozen, so this
+  empty ran faster (0.44, run misses_bad on a broken RTL copy) than a
+  full-rate one. The RTL is frozen, so this
   is left. The bench is locked for the sign-off, so `test=misses` is a
   patch (`tests/cases/bench_misses.patch`) that `make bench-misses` applies
   to a copy of `tb/`.
@@ -278,7 +280,8 @@ the ECO cleared it, so the select registers were not duplicated.
 The project needs the machine's `signoff` command (the project's sign-off;
 only `SIGNOFF PASS` is signed off), OpenROAD and OpenROAD-flow-scripts in
 `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout and, for `make model` only, Debian's `rumur`.
+Icarus Verilog, KLayout, GNU `patch` for `make bench-misses` (`.ci/run`
+installs it) and, for `make model` only, Debian's `rumur`.
 
 ## Commands
 
